@@ -1,0 +1,245 @@
+=====================================
+Welshite-CSI engine: interface
+=====================================
+
+The engine takes channel estimates for a pair of points on a 96-bit
+AXI4-Stream, searches the pair once a configuration is committed and the
+engine is enabled, and sends one report of five 64-bit beats for each pair on
+a second AXI4-Stream. Software configures it over AXI4-Lite. The numeric
+definitions are in ``doc/plan.rst``.
+
+Ports
+=====
+
+.. table:: Ports
+
+   =====================  =====  =====  ========  ======  ===========================
+   port                   dir    width  clock     edge    function
+   =====================  =====  =====  ========  ======  ===========================
+   clk                    in     1                south   core clock
+   rst_n                  in     1      clk       south   core reset, active low
+   axil_clk               in     1                south   register clock, clk / 2
+   axil_rst_n             in     1      axil_clk  south   register reset, active low
+   s_chan_tdata           in     96     clk       west    four samples, antenna a in
+                                                          bits 24a+23:24a, I in the
+                                                          upper 12 bits
+   s_chan_tuser           in     2      clk       west    bit 0 point, bit 1 pair start
+   s_chan_tlast           in     1      clk       west    last beat of a point
+   s_chan_tvalid          in     1      clk       west
+   s_chan_tready          out    1      clk       west
+   m_rpt_tdata            out    64     clk       east    report beat
+   m_rpt_tlast            out    1      clk       east    last beat of a report
+   m_rpt_tvalid           out    1      clk       east
+   m_rpt_tready           in     1      clk       east
+   s_axil_awaddr          in     8      axil_clk  south
+   s_axil_awvalid         in     1      axil_clk  south
+   s_axil_awready         out    1      axil_clk  south
+   s_axil_wdata           in     32     axil_clk  south
+   s_axil_wstrb           in     4      axil_clk  south
+   s_axil_wvalid          in     1      axil_clk  south
+   s_axil_wready          out    1      axil_clk  south
+   s_axil_bresp           out    2      axil_clk  south
+   s_axil_bvalid          out    1      axil_clk  south
+   s_axil_bready          in     1      axil_clk  south
+   s_axil_araddr          in     8      axil_clk  south
+   s_axil_arvalid         in     1      axil_clk  south
+   s_axil_arready         out    1      axil_clk  south
+   s_axil_rdata           out    32     axil_clk  south
+   s_axil_rresp           out    2      axil_clk  south
+   s_axil_rvalid          out    1      axil_clk  south
+   s_axil_rready          in     1      axil_clk  south
+   irq                    out    1      axil_clk  south   level interrupt
+   scan_en                in     1                north   scan shift enable
+   scan_in                in     16                north   chain inputs
+   scan_out               out    16                north   chain outputs
+   =====================  =====  =====  ========  ======  ===========================
+
+Every input is captured in a register next to its pin, and every output comes
+from a register next to its pin, ANDed with the registered reset flag where it
+is a valid or ready. In the RTL scan_out is tied low and scan_in is unread;
+the chains are stitched in the layout.
+
+Channel stream
+==============
+
+A point is one packet of 32·P beats, in subband order and within a subband in
+port order, so beat n carries subband ``n / P`` and port ``n mod P``. TLAST
+marks the last beat. ``s_chan_tuser[0]`` gives the point (0 or 1) on every
+beat. ``s_chan_tuser[1]`` is set on the first beat of a pair and on no other
+beat. A pair is two packets, one of each point, in either order, the first
+of them starting with the pair-start bit.
+
+The ingest samples the committed configuration at the pair-start beat and
+keeps that copy for the pair's ingest and search, so both use the same port
+counts. Each beat's four samples are written at address ``subband·8 + port``
+of the point's four channel macros.
+
+.. table:: Ingest outcomes
+
+   =========================================  ==========================================
+   case                                       outcome
+   =========================================  ==========================================
+   no configuration committed                 s_chan_tready stays low
+   beat while waiting for a pair start,       discarded (counted once per packet)
+   without the pair-start bit
+   pair-start beat at any time before the     the partial pair is discarded and counted,
+   pair is complete                           and this beat starts a new pair
+   second packet with the first one's point   discarded with the pair; wait for a pair
+                                              start
+   TLAST before 32·P beats, or no TLAST on    the pair is discarded and counted; the
+   beat 32·P                                  ingest waits for a pair start
+   last beat of the second point              the pair is complete
+   =========================================  ==========================================
+
+A discarded pair raises ``STATUS.chan_error`` and adds one to
+``DISCARD_COUNT``. A complete pair is protected until the search's last read
+of the channel macros: s_chan_tready falls in the cycle after the completing
+beat is accepted, and any beat accepted in that cycle is held in the ingest
+and written after the last read. The store then accepts the next pair while
+the search finishes.
+
+Report stream
+=============
+
+Each pair gives one report of five beats. The transmitter keeps one report
+buffer, so a search can run while the previous report waits on m_rpt_tready.
+A search that finishes while the buffer is still occupied waits until it is
+free, and the sequencer starts no new search until then.
+
+.. table:: Report beats
+
+   ====  ===========  =========================================================
+   beat  bits         field
+   ====  ===========  =========================================================
+   0     63:56        header code 0xC5
+   0     55:48        report number, counting from 0 after a core reset
+   0     47           point that was A
+   0     46:44        number of valid entries (0 to 4)
+   0     43:42        point 0 rank restriction (bit 42 rank 1, bit 43 rank 2)
+   0     41:40        point 1 rank restriction
+   0     39           point 0 has 8 ports
+   0     38           point 1 has 8 ports
+   0     37:0         zero
+   1-4   63           entry valid
+   1-4   62:54        A hypothesis code
+   1-4   53:45        B hypothesis code
+   1-4   44:24        zero
+   1-4   23:0         joint score (Q16.8, signed)
+   ====  ===========  =========================================================
+
+Beat 1 holds the best entry. Invalid entries are all zero. TLAST is set on
+beat 4. A report that a core reset cuts short ends without TLAST, and the
+report encoder downstream must share rst_n so that it drops the partial
+report. When either point has no allowed hypothesis, no slot is run and the
+report has no valid entry.
+
+Registers
+=========
+
+Addresses are byte offsets of 32-bit registers. Writes with any strobe low
+are applied to the bytes whose strobe is set. Unmapped addresses read zero
+and answer OKAY; writes to them are ignored.
+
+.. table:: Register map
+
+   ======  =============  ======  ==========  =================================================
+   offset  name           access  reset       fields
+   ======  =============  ======  ==========  =================================================
+   0x00    ID             RO      0x43534901  block identifier
+   0x04    CTRL           RW      0x0         bit 0 ENABLE
+   0x08    COMMIT         RW      0x0         write bit 0 = 1 to commit; reads bit 0
+                                              CONFIG_VALID
+   0x0C    STATUS         see     0x0         bit 0 REPORT_SENT (W1C), bit 1 CHAN_ERROR
+                          fields              (W1C), bit 8 BUSY, bit 9 PAIR_STORED,
+                                              bit 10 REPORT_PENDING (RO)
+   0x10    IRQ_ENABLE     RW      0x0         bit 0 REPORT_SENT, bit 1 CHAN_ERROR
+   0x14    NOISE_VAR      RW      0x0         bits 23:0 σ² (Q4.20)
+   0x18    P0_CFG         RW      0x7         bit 0 EIGHT_PORTS, bit 1 RANK1_ALLOW,
+                                              bit 2 RANK2_ALLOW
+   0x1C    P0_BEAMS       RW      0xFFFF      bits 15:0 beam allow mask (bit l = beam l)
+   0x20    P1_CFG         RW      0x7         as P0_CFG
+   0x24    P1_BEAMS       RW      0xFFFF      as P0_BEAMS
+   0x28    REPORT_COUNT   RO      0x0         bits 15:0 reports sent since a core reset
+   0x2C    DISCARD_COUNT  RO      0x0         bits 15:0 discarded pairs since a core reset,
+                                              saturating
+   ======  =============  ======  ==========  =================================================
+
+NOISE_VAR, P0_CFG, P0_BEAMS, P1_CFG and P1_BEAMS are staging registers. A
+write of 1 to COMMIT bit 0 copies all five into the committed configuration
+and sets CONFIG_VALID. The committed configuration and CONFIG_VALID are kept
+in the AXI4-Lite domain and are cleared only by axil_rst_n, so they survive a
+core reset, and a commit made while the core is in reset takes effect after
+it. Beam bits at or above NB are ignored. For a 4-port point only beams 0 to 7
+exist.
+
+``irq`` is high while any bit of STATUS[1:0] is set together with its bit in
+IRQ_ENABLE. REPORT_SENT is set when a report's last beat is transferred.
+
+Order of requests
+=================
+
+.. table:: Requests that meet
+
+   ==================================================  =====================================================
+   requests                                            outcome
+   ==================================================  =====================================================
+   register write during a search                      written to the staging register; the search goes on
+                                                       with its pair's copy
+   COMMIT during a search or an ingest                 taken at the next pair start
+   read and write of one register in the same cycle    the read is served first and returns the old value
+   write to STATUS while an event sets the same bit    the bit stays set
+   ENABLE cleared during a search                      the search finishes and reports; no new search starts
+   report still waiting when the next search ends      the result waits in the ranker, BUSY stays set
+   pair complete while a search runs                   the new pair waits in the store for the next start
+   ==================================================  =====================================================
+
+A search starts when ENABLE is set, a pair is complete, and no search is in
+progress or waiting for the report buffer.
+
+AXI4-Lite handshakes
+--------------------
+
+The slave takes one transaction at a time. A write needs both AWVALID and
+WVALID; AWREADY and WREADY rise together for one cycle, and BVALID follows
+in the next cycle. A read raises ARREADY for one cycle and RVALID in the next.
+When a read and a write are both pending, the read is taken first. BRESP and
+RRESP are always OKAY.
+
+Resets
+======
+
+Latencies count rising edges of the domain's clock. Edge 0 is the first edge
+at which the reset pin is sampled low (assertion) or high (release).
+
+.. table:: Reset latencies
+
+   ==========================================  ======================================
+   event                                       outcome
+   ==========================================  ======================================
+   rst_n assertion                             s_chan_tready and m_rpt_tvalid low after
+                                               edge 1; core logic cleared at edge 2
+   rst_n release                               core logic runs from edge 2;
+                                               s_chan_tready low through edge 2 and
+                                               high after edge 3 once a configuration
+                                               is committed
+   axil_rst_n assertion                        AXI4-Lite ready and valid outputs low
+                                               after edge 1; registers at reset values
+                                               at edge 2
+   axil_rst_n release                          AWREADY, WREADY and ARREADY low through
+                                               edge 2; a request can be taken from
+                                               edge 3
+   ==========================================  ======================================
+
+A core reset alone abandons the search, empties the channel store and the
+ranker, and drops the report buffer; a report being sent ends without TLAST.
+REPORT_COUNT and DISCARD_COUNT return to zero. The committed configuration,
+CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS sticky bits are kept. After the
+reset the ingest waits for a pair-start beat.
+
+An AXI4-Lite reset alone returns every register to its reset value, so the
+engine is disabled and no configuration is committed. A search in progress
+finishes with its pair's configuration and its report is sent. The ingest
+stops accepting beats until the next commit, and a pair that is already
+complete waits for ENABLE.
+
+No port accepts a transfer while the logic behind it is in reset.

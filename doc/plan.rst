@@ -1,0 +1,511 @@
+=====================================
+Welshite-CSI engine: design and plan
+=====================================
+
+Welshite-CSI (``csi_engine``) searches Type I single-panel precoders for a pair
+of CSI-RS resources sent from two transmission points (TRPs), and reports the
+four best joint hypotheses by MMSE-SIC capacity. It is hardened as one flat
+ASAP7 macro with ten SRAM macros, and runs at 1,105.92 MHz (904.22 ps), which
+is 36 times the 30.72 MHz sample rate. Registers are on a 32-bit AXI4-Lite port
+clocked at half that rate.
+
+This document is the specification. The ports, registers, stream formats and
+reset behaviour are specified in ``doc/interface.rst``. Every figure that the
+bit-exact model (``model/``) and the testbench rely on is given here once.
+
+Function
+========
+
+Codebook
+--------
+
+Each point carries P = 4 or 8 CSI-RS ports, set per point by register. The
+codebook is one-dimensional (N2 = 1) with oversampling O1 = 4, so a point has
+N1 = P/2 beam elements per polarization and NB = 4·N1 beams (8 or 16).
+
+Port q (0 to P-1) has polarization ``pol = q / N1`` and element
+``m = q mod N1``. Every weight is a power of exp(j2π/16), written by its
+exponent e (0 to 15):
+
+* beam phase ``b(l, m) = (l · m · 4/N1) mod 16``
+* layer 0 of a hypothesis: ``e = (b(l, m) + pol · 4n) mod 16``
+* layer 1 (rank 2): ``e = (b(l', m) + pol · (4n + 8)) mod 16``, with
+  ``l' = (l + 4·i13) mod NB``
+
+A rank-1 hypothesis is (l, n) with n in 0 to 3. A rank-2 hypothesis is
+(l, i13, n) with i13 in 0 to N1-1 and n in 0 to 1.
+
+.. table:: Hypotheses per point
+
+   =====  ==========================  ==================================  =====
+   ports  rank 1 (l, n)               rank 2 (l, i13, n)                  total
+   =====  ==========================  ==================================  =====
+   4      8 x 4 = 32                  8 x 2 x 2 = 32                      64
+   8      16 x 4 = 64                 16 x 4 x 2 = 128                    192
+   =====  ==========================  ==================================  =====
+
+Hypothesis index and search order
+---------------------------------
+
+Within a point, hypotheses are numbered in this order, which is also the search
+order:
+
+* rank 1: index ``l·4 + n``
+* rank 2: index ``4·NB + (l·N1 + i13)·2 + n``
+
+A hypothesis is allowed when its rank is allowed (rank restriction, two bits)
+and every beam that it uses (l, and l' at rank 2) is allowed (beam
+restriction, one bit per beam). The search visits every allowed A hypothesis
+in index order, and for each of them every allowed B hypothesis in index
+order. In reports a hypothesis is identified by the 9-bit code
+``{rank2, l[3:0], i13[1:0], n[1:0]}`` (i13 = 0 at rank 1).
+
+Point roles
+-----------
+
+The channel power of a point is the sum of I² + Q² over every sample of every
+beat of that point, as a 36-bit unsigned integer. The point with the larger
+power is point A, decoded first. Equal powers select point 0 as A.
+
+Score
+-----
+
+For the joint hypothesis the projected layers are ordered A0, A1, B0, B1 (a
+rank-1 point has only its layer 0). The engine factors the regularized Gram
+matrix
+
+   R = Gᴴ G + σ² · D,  with D = diag(r·P of each layer's point)
+
+as R = L Lᴴ, in that column order, where G holds the projected columns with
+unit-modulus weights. Layer k's term is log2(d_k²) − log2(σ²) − log2(r·P),
+where d_k² is the squared diagonal of column k. The joint score is the sum of
+all terms over all 32 subbands, which is log2 det(I + G̃ᴴ G̃ / σ²) for the
+codebook-normalized precoders G̃, the MMSE-SIC capacity. Because r·P is a
+power of two (4, 8 or 16), the regularization is a shift of σ² by 2, 3 or 4
+bits. The per-layer terms belong to this factorization and are not the
+per-layer SINRs of stronger-first decoding.
+
+Ranking
+-------
+
+The ranker keeps the four best joint scores of the pair in descending order. A
+new score is placed after every kept entry whose score is greater than or
+equal to it, so that among equal scores the earlier hypothesis in search order
+comes first. Entries beyond the number of joint hypotheses searched stay
+invalid.
+
+Numeric formats
+===============
+
+Rounding and saturation
+-----------------------
+
+Every narrowing rounds half up and saturates:
+
+   ``rnd(x, n) = floor((x + 2^(n-1)) / 2^n)`` for n ≥ 1, on the exact integer x
+
+followed by saturation to the range of the target width. Complex values are
+rounded per component. Sums and products inside one step are exact; the
+roundings below are the only ones.
+
+.. table:: Formats (LSB in brackets)
+
+   ================================  ==========  ====================================
+   value                             width       format
+   ================================  ==========  ====================================
+   channel sample h (I, Q)           12 signed   Q1.11 (2^-11)
+   phase table weight w (I, Q)       10 signed   Q1.9 (2^-9)
+   projected column g (I, Q)         16 signed   Q5.11 (2^-11)
+   Gram entry R (I, Q)               32 signed   Q12.20 (2^-20)
+   noise variance σ²                 24 unsigned Q4.20 (2^-20)
+   squared diagonal d²               31 unsigned (2^-20), at least 1
+   reciprocal root mantissa y        16 unsigned Q1.15, with shift k (0 to 15)
+   factor entry L (I, Q)             24 signed   Q8.16 (2^-16)
+   log2 value                        16 signed   Q7.8 (2^-8)
+   per-point score sum, joint score  24 signed   Q16.8 (2^-8)
+   ================================  ==========  ====================================
+
+Phase table
+-----------
+
+Entry e (0 to 15) holds exp(jπ(2e+1)/16), half a step off the codebook's
+phase, so no component reaches 1.0:
+
+   ``W_I[e] = rnd_real(512 · cos(π(2e+1)/16))``,
+   ``W_Q[e] = rnd_real(512 · sin(π(2e+1)/16))``
+
+where ``rnd_real(v) = floor(v + 0.5)``. The largest magnitude is 502. The
+common rotation of every weight by exp(jπ/16) cancels in every Gram entry.
+
+Projection
+----------
+
+For layer t and receive antenna a (0 to 3):
+
+   ``g[t][a] = sat16(rnd(Σ_q h[a][q] · w_t[q], 9))``
+
+The complex products are exact (LSB 2^-20) and summed exactly over the P
+ports.
+
+Gram entries
+------------
+
+For columns i and j (i after j in the order A0, A1, B0, B1):
+
+   ``R_ij = sat32(rnd(Σ_a conj(g_i[a]) · g_j[a], 2))``
+
+Diagonal entries are real and regularized after rounding:
+
+   ``R_ii = sat32(rnd(Σ_a |g_i[a]|², 2) + (σ²_e << s_i))``
+
+with ``σ²_e = max(σ², 1)`` and ``s_i = log2(r·P)`` of column i's point
+(2 for 4 ports at rank 1, 3 for 4 ports at rank 2 or 8 ports at rank 1, 4 for
+8 ports at rank 2).
+
+Cholesky columns
+----------------
+
+Column j, in order, from the entries of R and the earlier columns of L:
+
+* ``d_j² = clamp(R_jj − rnd(Σ_{k<j} |L_jk|², 12))``, where clamp raises a
+  value below 1 to 1 and saturates at 2^31 − 1
+* ``(y_j, k_j) = rsqrt(d_j²)``
+* for each later column i: ``t_ij = sat32(R_ij − rnd(Σ_{k<j} L_ik · conj(L_jk), 12))``
+  and ``L_ij = sat24(rnd(t_ij · y_j, 9 + k_j))``
+
+The sums run over exact products (LSB 2^-32), and each sum is rounded once.
+The value of L_ij is t_ij / d_j. The reciprocal of the last column is not
+needed.
+
+Reciprocal square root
+----------------------
+
+``rsqrt(x)`` for 1 ≤ x < 2^31 (value x·2^-20) returns y and k with
+1/sqrt(x·2^-20) ≈ y · 2^-15 · 2^(10−k):
+
+1. e is the position of the leading one of x, p = e with its low bit cleared,
+   and k = p/2.
+2. ``M = x << (30 − p)``, a 32-bit Q2.30 value in [1, 4).
+3. Index: for even e, ``f = M[29:25]`` and ``i = f``; for odd e,
+   ``f = M[30:26]`` and ``i = 32 + f``.
+4. Table: ``T[i] = rnd_real(2^15 / sqrt(c_i))`` with
+   ``c_i = (1 + (f + 0.5)/32)`` for i < 32 and twice that for i ≥ 32.
+5. Newton step:
+
+   * ``M16 = min(rnd(M, 16), 65535)`` (Q2.14)
+   * ``S = rnd(T[i]², 15)`` (Q1.15)
+   * ``B = rnd(M16 · S, 13)`` (Q2.16)
+   * ``C = 3 · 2^16 − B``
+   * ``y = min(rnd(T[i] · C, 17), 65535)``
+
+Log2
+----
+
+``log2q(x)`` for 1 ≤ x < 2^31 (value x·2^-20) returns a Q7.8 value:
+
+1. e is the position of the leading one of x.
+2. f is the five bits of x below the leading one, zero-filled below bit 0:
+   ``f = ((x << 5) >> e) mod 32``.
+3. ``log2q(x) = 256·(e − 20) + LG[f]``, with
+   ``LG[f] = rnd_real(256 · log2(1 + (f + 0.5)/32))``.
+
+Scores
+------
+
+Layer k's term in a subband is
+
+   ``term_k = log2q(d_k²) − log2q(σ²_e) − 256·s_k``
+
+The A sum adds the terms of A's layers over the 32 subbands in the A pass.
+The B sum does the same for B's layers in each B pass. The joint score is
+``sat24(A sum + B sum)``. The sums cannot overflow 24 bits.
+
+Accuracy against floating point
+-------------------------------
+
+The model is held to a double-precision evaluation of
+log2 det(I + G̃ᴴ G̃ / σ²) summed over subbands, with exact unit weights, on the
+same quantized channel. On channels whose samples use at least the top four
+magnitude bits and whose per-port SNR lies between -10 and 40 dB, the
+difference is at most 0.06 bits per layer and subband, so at most
+0.06 · 32 · (layers) on a joint score. The log2 table alone contributes up to
+0.023 bits per term. The bound holds for pairs that mix ranks and port counts,
+which a right shift of the Gram entries would not meet.
+
+Architecture
+============
+
+Data flow
+---------
+
+.. table:: Units
+
+   ==============================  =============================================
+   module                          function
+   ==============================  =============================================
+   csi_chan_store                  channel ingest, pair tracking, power, writes
+   csi_beam_proj, csi_cmac_lane    projection lanes and phase table
+   csi_gram                        Gram entries, A-column store
+   csi_tri_update, csi_rsqrt       Cholesky columns, A-factor store
+   csi_scorer, csi_log2            per-layer terms and sums
+   csi_ranker                      best four of a pair
+   csi_report_tx                   report buffer and report stream
+   csi_sequencer                   search order, slots, point roles
+   csi_regs                        AXI4-Lite registers, committed configuration
+   csi_reset_sync                  reset pipelines
+   csi_clock_gate                  clock-gate wrapper (ICGx1)
+   csi_sram_256x32, csi_sram_128x64  macro wrappers with read registers
+   csi_engine                      top level
+   ==============================  =============================================
+
+The search has two nested loops:
+
+1. A pass. For one A hypothesis, 32 slots project A's channel, form R_AA,
+   factor it, add A's terms, and write A's projected columns and factor block
+   for each subband into the two 128x64 macros.
+2. B passes. For each B hypothesis, 32 slots project B, form R_BA and R_BB,
+   run B's columns against A's stored factor, and add B's terms. After the last
+   subband the joint score goes to the ranker.
+
+Slots
+-----
+
+Every subband-hypothesis occupies one slot of 16 cycles at four lanes
+(L = 4), at every port count and rank. Lane a serves receive antenna a. The
+sequencer issues a slot token every 16 cycles while it has work, and the token
+travels through the units with the data.
+
+In a slot the four channel macros of the projected point are read at address
+``subband·8 + q`` for q = 0 to 7, one port every second cycle. Each lane
+spends the even cycle on layer 0 and the odd cycle on layer 1. Work that the
+configuration lacks is idled, not compacted: a 4-port point reads no port
+above 3 (the macros' chip enables stay low), and at rank 1 the layer-1
+operands are held by their isolation enables and the layer-1 accumulators'
+clocks are gated. The isolation enables are registered one cycle ahead and
+replicated per lane.
+
+After the last slot of an A pass, and after the last B pass of an A
+hypothesis, the sequencer waits until the datapath is idle. This keeps the
+single-port A-block macros and the A sum free of overlap between passes.
+
+Throughput
+----------
+
+With N_B allowed B hypotheses per A hypothesis and a drain of D cycles after
+each of the two phases, one A hypothesis takes 16·32·(1 + N_B) + 2·D cycles.
+The figure ``subband_hypothesis_cycles`` is the whole search's cycles divided
+by (joint hypotheses × 32). With N_B = 128 and D ≤ 100 it is at most
+16.125 + 200/4,096 ≈ 16.17, against the goal of 16.5.
+
+Triangular update budget
+------------------------
+
+The triangular update runs a fixed program for each subband, with a new
+subband every 16 cycles and up to four subbands in flight. Each arithmetic
+unit is used at most once in each residue of the program cycle modulo 16, so
+the four contexts never compete.
+
+.. table:: Units of the triangular update
+
+   =======  ===========================================  ======
+   unit     operation                                    stages
+   =======  ===========================================  ======
+   SCL      L = rnd(t · y, 9 + k), complex by real       2
+   CMU      t = R − rnd(Σ a·conj(b), 12), one product a  3
+            cycle, up to three products
+   RSQ      rsqrt (index, table, three products)         5
+   =======  ===========================================  ======
+
+.. table:: Column step of B0 (the binding recursion), rank 2 on both points
+
+   ========  ===================================================
+   cycle     operation
+   ========  ===================================================
+   0         SCL: L_B0,A0 = t · y_A0 (t = R_B0,A0)
+   1         SCL: L_B1,A0 = R_B1,A0 · y_A0
+   2         CMU: t_B0,A1 = R_B0,A1 − L_B0,A0 · conj(L_A1,A0)
+   3         CMU: t_B1,A1 = R_B1,A1 − L_B1,A0 · conj(L_A1,A0)
+   5         SCL: L_B0,A1 = t_B0,A1 · y_A1
+   6         SCL: L_B1,A1 = t_B1,A1 · y_A1
+   7, 8      CMU: d²_B0 = R_B0B0 − (|L_B0,A0|² + |L_B0,A1|²)
+   11        RSQ: y_B0 from d²_B0
+   16        y_B0 ready for column B1
+   ========  ===================================================
+
+The step from column B0's Gram entries to y_B0 takes 16 cycles, the limit.
+Column B1 (L_B1,B0 and d²_B1) then takes about 10 cycles more, and the Gram
+and scorer stages add about 12 and 6, so a subband needs about 50 of the 64
+cycles that four contexts give. The implemented schedule, with its exact
+cycles, is the table at the top of ``csi_tri_update.sv``.
+
+Memories
+========
+
+.. table:: Macros
+
+   ====================================  ===============  ==========================  ====================
+   instance                              macro            contents                    address
+   ====================================  ===============  ==========================  ====================
+   u_chan_ram_p0_a0 .. u_chan_ram_p1_a3  fakeram7_256x32  point p, antenna a; sample  subband·8 + port
+                                                          in bits 23:0 (I above Q),
+                                                          bits 31:24 zero
+   u_ablk_col_ram                        fakeram7_128x64  A's projected columns       subband·4 + word
+   u_ablk_fac_ram                        fakeram7_128x64  A's factor block            subband·4 + word
+   ====================================  ===============  ==========================  ====================
+
+A-column word w (0 to 3) holds layer ``w/2``, antennas ``2·(w mod 2)`` in bits
+31:0 and ``2·(w mod 2) + 1`` in bits 63:32, each as I in the upper and Q in the
+lower 16 bits. Words 2 and 3 are written only at rank 2.
+
+A-factor word 0 holds ``y_A0`` in bits 15:0, ``k_A0`` in 19:16, ``y_A1`` in
+35:20 and ``k_A1`` in 39:36. Word 1 holds L_A1,A0 with I in bits 23:0 and Q in
+bits 47:24. Words 2 and 3 are not used.
+
+Each macro sits behind its wrapper, the only module that names it. The
+wrapper gates the macro's clock while chip enable is low, because the kit's
+Liberty charges the clock energy on every edge. Every read is captured in a
+register in the wrapper, placed next to the macro. A request made in cycle t
+(from registers) gives data in the read register in cycle t+2. Read data are
+undefined while chip enable is low, a read during a write returns the old
+word, and there is no write mask.
+
+Clocks, resets and test
+=======================
+
+.. table:: Clocks
+
+   ========  ===========  ===================================================
+   clock     period       source
+   ========  ===========  ===================================================
+   clk       904.22 ps    input port, core domain
+   axil_clk  1,808.44 ps  input port, clk divided by two in the chip's clock
+                          generator, rising edges aligned with every other
+                          clk rising edge
+   ========  ===========  ===================================================
+
+The two clocks are synchronous and timed together; no path between them is
+false. The skew between the two clock pins, in either direction, must stay
+within 10 ps at chip level. The block's constraints add these 10 ps to the
+uncertainty of every path between the clocks (37 ps setup, 18 ps hold).
+
+A signal from the core domain to the AXI4-Lite domain is a level, or a pulse
+held for two core cycles, because a one-cycle pulse can fall between axil_clk
+edges. A signal from the AXI4-Lite domain to the core is a level that changes
+only on an axil_clk edge.
+
+Each domain has a synchronous active-low reset (``rst_n``, ``axil_rst_n``)
+that passes through a two-stage register pipeline before it reaches the logic.
+Every clock gate is held open while its domain's reset is asserted. Each
+port's ready and valid outputs are forced low by the same registered reset
+flag that resets the logic behind it. What each reset does, and its
+latencies, are given in ``doc/interface.rst``.
+
+Clock gates are the kit's ICGx1 inside ``csi_clock_gate``, with the test
+enable tied to ``scan_en``. At least 90% of flip-flops are behind a clock
+gate.
+
+Flip-flops are swapped to SDFH cells after the floorplan, and 16 chains,
+balanced to within one flip-flop, are stitched by location after the first
+global placement. A chain that passes from one clock domain to the other goes
+through a lock-up latch (DLLx1). In scan shift the chip's clock generator
+bypasses its divider, so clk and axil_clk carry the same test clock, and the
+channel and A-block macros are disabled.
+
+.. table:: Modes
+
+   =====  =========  ===========  =======================
+   mode   clk        axil_clk     held by case analysis
+   =====  =========  ===========  =======================
+   func   904.22 ps  1,808.44 ps  scan_en = 0
+   shift  5 ns       5 ns         scan_en = 1
+   =====  =========  ===========  =======================
+
+Floorplan
+=========
+
+The outline is 3:2, wider than tall. Its core area is the cell area after the
+scan swap, with tap cells, divided by 0.54, plus the ten macros, their halos
+and the 25 x 25 um keep-out. The macros take 3,530 um² (eight of 8.36 x 42 um
+and two of 16.72 x 21.6 um).
+
+Data flows west to east. The eight channel macros form a four-column, two-row
+array against the west edge, point 0 in the north row and point 1 in the south
+row, with their pins facing vertical channels that hold the read registers.
+The channel stream pins sit on the west edge between the rows. The projection
+lanes lie east of the array, then the Gram unit and the triangular update. The
+two 128x64 macros sit on the south edge below them. The scorer, ranker and
+report stream lie against the east edge below the keep-out, and the registers
+and sequencer north of the AXI4-Lite pins on the south edge. The keep-out in
+the northeast corner holds no cells and blocks M1 to M4. Scan pins sit on the
+north edge, west of the keep-out. Macros sit flush with the core edge, because
+short rows beside a macro get no tap cell.
+
+Signals route on M2 to M7. The grid has M1 and M2 follow-pin rails, M5 and M6
+straps, sparse M7 straps, and M8 and M9 straps that carry power only, with
+the supply pins on M9. Each macro's M4 supply pins are crossed by M5 straps.
+
+Flip-flops and clock buffers are LVT. Logic maps to LVT and RVT, with SLVT
+only where a path needs it, aiming at 25% of cells against the limit of 32%.
+The clock root is the clk pin at the middle of the south edge, and the SRAM
+clock pins hang on the register tree through their wrappers' gates.
+
+Timing budget
+=============
+
+At the slow corner a cycle holds 904 ps less 27 ps of uncertainty, the 5%
+derate, flip-flop overhead and the scan mux, so logic gets about 750 ps. A
+channel macro's read (218 ps, 240 ps derated) goes only to its read register.
+A complex multiply-accumulate takes two stages. The port budgets leave
+544 ps for the channel stream, 499 ps for the report stream and 818 ps for
+AXI4-Lite, each to or from a register next to the pin.
+
+Unit interfaces
+===============
+
+All units run on ``clk`` except ``csi_regs``, which runs on ``axil_clk``. Core
+units take ``core_rst``, the active-high output of the core reset pipeline,
+and ``scan_en`` for their clock gates. A unit's clock gates are held open
+while ``core_rst`` is high. Types are in ``rtl/csi_pkg.sv``.
+
+.. table:: Signals between units
+
+   ==============================  ================  ===================================================
+   signal                          from, to          meaning
+   ==============================  ================  ===================================================
+   cfg_valid, cfg_committed        regs, store       committed configuration (pair_cfg_t), levels
+   engine_enable                   regs, sequencer   CTRL.ENABLE, level
+   pair_ready, pair_cfg            store, sequencer  a complete pair and its sampled configuration
+   pow0, pow1 (36)                 store, sequencer  channel power of each point of the stored pair
+   pair_release                    sequencer, store  one-cycle pulse after the search's last channel
+                                                     read has been issued
+   slot_valid, slot (slot_t)       sequencer, proj   one-cycle token at the start of each slot
+   search_noise (24)               sequencer, gram,  σ² of the search, stable while it runs
+                                   scorer
+   chan_rd_en, chan_rd_point,      proj, store       channel read request; data in chan_rd_data
+   chan_rd_addr (8)                                  three cycles later
+   chan_rd_data (4 x 24)           store, proj       samples of antennas 0 to 3
+   proj_valid, proj_slot,          proj, gram        one-cycle result of a slot; proj_g uses the
+   proj_g (256)                                      A-column word layout
+   gram_valid, gram_slot, gram     gram, tri         gram_t; d0, d1 regularized diagonals of the
+                                                     projected point; x10 = layer 1 against layer 0;
+                                                     cKJ = B layer K against A layer J (B pass only)
+   tri_valid, tri_slot,            tri, scorer       clamped squared diagonals of the projected
+   tri_d0, tri_d1 (31)                               point's layers
+   score_valid, score (24),        scorer, ranker    joint score after a B pass's last subband
+   a_code, b_code (9)
+   rank_clear                      sequencer,        empty the list at the start of a search
+                                   ranker
+   rank_list (4 x rank_entry_t)    ranker, report    sorted list
+   rpt_load, rpt_header (64)       sequencer,        move the list into the report buffer
+                                   report            (only while rpt_full is low)
+   rpt_full                        report, seq       the report buffer is occupied
+   dp_idle                         each unit, seq    no slot in flight in the unit
+   status and events               core, regs        BUSY, PAIR_STORED, REPORT_PENDING levels;
+                                                     REPORT_SENT and CHAN_ERROR pulses of two cycles;
+                                                     REPORT_COUNT, DISCARD_COUNT
+   ==============================  ================  ===================================================
+
+The wrappers of the ten macros are instantiated in ``csi_engine`` with the
+instance names of the memory table. ``csi_chan_store`` drives the eight
+channel wrappers, ``csi_gram`` the A-column wrapper, and ``csi_tri_update``
+the A-factor wrapper.
