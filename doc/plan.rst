@@ -65,7 +65,8 @@ Point roles
 
 The channel power of a point is the sum of I² + Q² over every sample of every
 beat of that point, as a 36-bit unsigned integer. The point with the larger
-power is point A, decoded first. Equal powers select point 0 as A.
+power is point A, decoded first. Equal powers select point 0 as A. Point A is
+chosen this way for every pair, also when no slot is run.
 
 Score
 -----
@@ -110,20 +111,20 @@ roundings below are the only ones.
 
 .. table:: Formats (LSB in brackets)
 
-   ================================  ==========  ====================================
-   value                             width       format
-   ================================  ==========  ====================================
-   channel sample h (I, Q)           12 signed   Q1.11 (2^-11)
-   phase table weight w (I, Q)       10 signed   Q1.9 (2^-9)
-   projected column g (I, Q)         16 signed   Q5.11 (2^-11)
-   Gram entry R (I, Q)               32 signed   Q12.20 (2^-20)
-   noise variance σ²                 24 unsigned Q4.20 (2^-20)
-   squared diagonal d²               31 unsigned (2^-20), at least 1
-   reciprocal root mantissa y        16 unsigned Q1.15, with shift k (0 to 15)
-   factor entry L (I, Q)             24 signed   Q8.16 (2^-16)
-   log2 value                        16 signed   Q7.8 (2^-8)
-   per-point score sum, joint score  24 signed   Q16.8 (2^-8)
-   ================================  ==========  ====================================
+   ================================  ============  =====================================
+   value                             width         format
+   ================================  ============  =====================================
+   channel sample h (I, Q)           12 signed     Q1.11 (2^-11)
+   phase table weight w (I, Q)       10 signed     Q1.9 (2^-9)
+   projected column g (I, Q)         16 signed     Q5.11 (2^-11)
+   Gram entry R (I, Q)               32 signed     Q12.20 (2^-20)
+   noise variance σ²                 24 unsigned   Q4.20 (2^-20)
+   squared diagonal d²               31 unsigned   integer (2^-20), at least 1
+   reciprocal root mantissa y        16 unsigned   Q1.15, with shift k (0 to 15)
+   factor entry L (I, Q)             24 signed     Q8.16 (2^-16)
+   log2 value                        16 signed     Q7.8 (2^-8)
+   per-point score sum, joint score  24 signed     Q16.8 (2^-8)
+   ================================  ============  =====================================
 
 Phase table
 -----------
@@ -134,8 +135,11 @@ phase, so no component reaches 1.0:
    ``W_I[e] = rnd_real(512 · cos(π(2e+1)/16))``,
    ``W_Q[e] = rnd_real(512 · sin(π(2e+1)/16))``
 
-where ``rnd_real(v) = floor(v + 0.5)``. The largest magnitude is 502. The
-common rotation of every weight by exp(jπ/16) cancels in every Gram entry.
+where ``rnd_real(v) = floor(v + 0.5)``. The largest magnitude is 502. In
+exact arithmetic the common rotation of every weight by exp(jπ/16) cancels in
+every Gram entry. The rounded table is exact under a quarter turn
+(W[e+4] = j·W[e]), and other common rotations move a joint score within the
+accuracy bound.
 
 Projection
 ----------
@@ -224,13 +228,42 @@ Accuracy against floating point
 -------------------------------
 
 The model is held to a double-precision evaluation of
-log2 det(I + G̃ᴴ G̃ / σ²) summed over subbands, with exact unit weights, on the
-same quantized channel. On channels whose samples use at least the top four
-magnitude bits and whose per-port SNR lies between -10 and 40 dB, the
-difference is at most 0.06 bits per layer and subband, so at most
-0.06 · 32 · (layers) on a joint score. The log2 table alone contributes up to
-0.023 bits per term. The bound holds for pairs that mix ranks and port counts,
-which a right shift of the Gram entries would not meet.
+log2 det(I + G̃ᴴ G̃ / σ²) summed over subbands, with exact unit weights
+normalized by 1/sqrt(r·P), on the same quantized channel and the same σ²_e.
+The model tests hold the difference on a joint score to 0.05 · 32 · (layers)
+bits, that is 0.05 bits per layer and subband. The bound applies to channels
+with independent complex Gaussian samples of 4 to 1,024 LSB deviation per
+component, and to channels with one propagation path per point and
+independent scattering 20 dB below it, at a per-port SNR from -10 to 40 dB,
+for every mix of ports and ranks. It holds for pairs that mix ranks and port
+counts, which a right shift of the Gram entries would not meet.
+
+.. table:: Largest difference measured (``model/float_check.py``)
+
+   ============================================  ================  ==========================
+   channels, per-port SNR                        joint hypotheses  bits per layer and subband
+   ============================================  ================  ==========================
+   Gaussian, -10 to 40 dB                        18,900            0.032
+   one path, scattering at -20 dB, -10 to 40 dB  2,520             0.032
+   one path, no scattering, -10 to 20 dB         1,680             0.032
+   one path, no scattering, 30 dB                420               0.068
+   one path, no scattering, 40 dB                420               0.49
+   ============================================  ================  ==========================
+
+The Gaussian runs cover deviations of 4 to 1,024 LSB, and the path runs 128
+and 512 LSB. In every run σ² was spread over a factor of two around each SNR
+step, so that its table error took every value. A single subband can be off
+by more than the bound (up to 0.24 bits per layer was seen at 40 dB), because
+the errors of a joint score partly average out over the subbands.
+
+The log2 table alone is off by up to 0.0234 bits per evaluation, at a
+mantissa of exactly 1. The error of log2q(σ²_e) is the same in every term of a
+search, so it shifts every score of a pair equally. The reciprocal square root
+has a relative error of at most 1.3 · 10^-4.
+
+Columns that are nearly parallel at high SNR fall outside the bound, as the
+last two rows show. There the squared diagonal is the small difference of two
+large entries, and the error of the reciprocal square root dominates it.
 
 Architecture
 ============
@@ -254,7 +287,8 @@ Data flow
    csi_regs                        AXI4-Lite registers, committed configuration
    csi_reset_sync                  reset pipelines
    csi_clock_gate                  clock-gate wrapper (ICGx1)
-   csi_sram_256x32, csi_sram_128x64  macro wrappers with read registers
+   csi_sram_256x32                 channel macro wrapper with read register
+   csi_sram_128x64                 A-block macro wrapper with read register
    csi_engine                      top level
    ==============================  =============================================
 
@@ -327,7 +361,7 @@ the four contexts never compete.
    3         CMU: t_B1,A1 = R_B1,A1 − L_B1,A0 · conj(L_A1,A0)
    5         SCL: L_B0,A1 = t_B0,A1 · y_A1
    6         SCL: L_B1,A1 = t_B1,A1 · y_A1
-   7, 8      CMU: d²_B0 = R_B0B0 − (|L_B0,A0|² + |L_B0,A1|²)
+   7, 8      CMU: ``d²_B0 = R_B0B0 − (|L_B0,A0|² + |L_B0,A1|²)``
    11        RSQ: y_B0 from d²_B0
    16        y_B0 ready for column B1
    ========  ===================================================

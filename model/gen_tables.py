@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import math
+import os
 import sys
 
 
@@ -66,6 +67,7 @@ def package_text():
 
 
 if __name__ == "__main__":
-    target = sys.argv[1] if len(sys.argv) > 1 else "rtl/csi_tables_pkg.sv"
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    target = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "rtl", "csi_tables_pkg.sv")
     with open(target, "w") as handle:
         handle.write(package_text())
