@@ -1,0 +1,20 @@
+# synthesis: OUT, SDC, RTL files
+SYNTHESIS_VERSION := $(shell gatesyn --version)
+synthesize = gatesyn tools/synth.tcl $(1) $(THREADS) $(2) $(3)
+
+# place and route, through the ORFS flow
+OPENROAD_EXE := $(shell command -v laypnr)
+ROUTER_VERSION := $(shell laypnr -version)
+
+# OpenROAD can't read the router's database, so layouts leave it as DEF and Verilog: ODB, DEF, NETLIST
+export_layout = printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(1) $(2) $(3) > $(2).tcl && \
+	laypnr -threads $(THREADS) -exit $(2).tcl > $(2).log 2>&1
+
+# simulation: plusargs
+SIMULATOR_VERSION := $(shell poppy --version)
+simulate = poppy sim -f tb/bench.f --top csi_engine_tb --seed $(SEED) $(1)
+
+# equivalence: WORK, NETLIST, HINTS, RTL files
+EQUIVALENCE_VERSION := $(shell eqcheck --version)
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(THREADS) $(4)
