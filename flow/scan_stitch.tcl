@@ -1,0 +1,303 @@
+global stitch_block clock_sources stitch_cells
+set stitch_block [ord::get_db_block]
+set block $stitch_block
+set db [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+set clock_sources [dict create]
+set stitch_cells {}
+
+proc master_of {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        utl::error FLW 940 "No master $name."
+    }
+    return $master
+}
+
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::stitch_block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# clock port of a clock net
+proc clock_source {net} {
+    set start $net
+    if {[dict exists $::clock_sources $start]} {
+        return [dict get $::clock_sources $start]
+    }
+    set source ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            set source [[lindex $bterms 0] getName]
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    if {$source eq ""} {
+        utl::error FLW 941 "The clock net [$start getName] leads to no clock port."
+    }
+    dict set ::clock_sources $start $source
+    return $source
+}
+
+# tied nets
+proc is_tied {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+proc remove_if_idle {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        $iterm disconnect
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        } else {
+            lappend inputs $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+            remove_if_idle [$driver getInst]
+        }
+    }
+}
+
+proc new_instance {master name x y} {
+    set inst [odb::dbInst_create $::stitch_block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::stitch_cells $inst
+    return $inst
+}
+
+# scan flip-flops by place and domain
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [center $inst] x y
+    set domain [clock_source [[$inst findITerm CLK] getNet]]
+    lappend flops [list $inst $x $y $domain]
+}
+set total [llength $flops]
+if {$total < $chains} {
+    utl::error FLW 942 "$total scan flip-flops for $chains chains."
+}
+
+# Order by domain, the largest first, so that at most one chain changes domain between two domains.
+# Within a domain the flip-flops run down and up columns of equal count, two columns to a chain.
+set length [expr {double($total) / $chains}]
+set domains {}
+foreach flop $flops {
+    dict lappend domains [lindex $flop 3] $flop
+}
+set domain_order [lsort -integer -decreasing -index 1 [lmap {name members} $domains { list $name [llength $members] }]]
+set order {}
+foreach entry $domain_order {
+    set members [lsort -integer -index 1 [dict get $domains [lindex $entry 0]]]
+    set columns [expr {max(2, 2 * int(round([llength $members] / $length)))}]
+    set size [llength $members]
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * $size / $columns}]
+        set last [expr {($column + 1) * $size / $columns - 1}]
+        set slice [lsort -integer -index 2 [lrange $members $first $last]]
+        if {$column % 2 == 0} {
+            set slice [lreverse $slice]
+        }
+        lappend order {*}$slice
+    }
+}
+
+# cut into chains that differ by one flip-flop at most
+set chain_flops {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chains}]
+    lappend chain_flops [lrange $order $start [expr {$end - 1}]]
+    set start $end
+}
+
+# stitching
+set buffer_master [master_of BUFx2_ASAP7_75t_L]
+set latch_master [master_of DLLx1_ASAP7_75t_L]
+set lockups 0
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "chain\tposition\tinstance\tclock"
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        utl::error FLW 943 "No port scan_in\[$chain\] or scan_out\[$chain\]."
+    }
+    set in_net [$in_port getNet]
+    foreach iterm [$in_net getITerms] {
+        utl::error FLW 944 "scan_in\[$chain\] already drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+    }
+    set out_net [$out_port getNet]
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {![is_tied $out_net]} {
+            utl::error FLW 945 "scan_out\[$chain\] is driven by logic, not tied low."
+        }
+        set inst [$iterm getInst]
+        $iterm disconnect
+        remove_if_idle $inst
+    }
+
+    set previous ""
+    set position 0
+    foreach flop [lindex $chain_flops $chain] {
+        lassign $flop inst x y domain
+        set scan_input [$inst findITerm SI]
+        if {$previous eq ""} {
+            $scan_input connect $in_net
+        } else {
+            lassign $previous previous_inst px py previous_domain
+            set data [net_of $previous_inst QN]
+            if {$domain ne $previous_domain} {
+                # lock-up latch on the launching clock, open while it is low
+                set latch [new_instance $latch_master "scan_lockup_${chain}_$lockups" $px $py]
+                [$latch findITerm D] connect $data
+                [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+                set data [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+                [$latch findITerm Q] connect $data
+                puts $report "$chain\t$position\t[$latch getName]\t$previous_domain"
+                incr position
+                incr lockups
+            }
+            $scan_input connect $data
+        }
+        puts $report "$chain\t$position\t[$inst getName]\t$domain"
+        incr position
+        set previous $flop
+    }
+    lassign $previous last_inst lx ly
+    set buffer [new_instance $buffer_master "scan_out_buffer_$chain" $lx $ly]
+    [$buffer findITerm A] connect [net_of $last_inst QN]
+    [$buffer findITerm Y] connect $out_net
+}
+close $report
+
+# The scan_en tree ends in one buffer at the port, since the flow buffers no input under case analysis.
+proc split_by_place {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set tree_master [master_of BUFx4_ASAP7_75t_L]
+set sinks {}
+foreach iterm [$enable_net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    lappend sinks [list $iterm $x $y]
+}
+set enable_pins [llength $sinks]
+set level 0
+set buffers 0
+set limit 32
+while {[llength $sinks] > 1} {
+    set next {}
+    foreach group [split_by_place $sinks $limit] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+        set name "scan_en_buffer_${level}_$buffers"
+        set buffer [new_instance $tree_master $name $x $y]
+        set net [odb::dbNet_create $block "${name}_y"]
+        [$buffer findITerm Y] connect $net
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr buffers
+    }
+    set sinks $next
+    set limit 16
+    incr level
+}
+foreach item $sinks {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $enable_net
+}
+
+# The later steps size, remove and rebuild cells put in by hand unless they are kept.
+global_connect
+foreach inst $stitch_cells {
+    $inst setDoNotTouch 1
+}
+
+set sizes [lmap chain $chain_flops { llength $chain }]
+puts [format "Scan chains: %d flip-flops in %d chains of %d to %d, %d lock-up latches; scan_en drives %d pins through %d buffers in %d levels" \
+    $total $chains [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] $lockups $enable_pins $buffers $level]
+foreach entry $domain_order {
+    puts "Scan chains: [lindex $entry 1] flip-flops on [lindex $entry 0]"
+}
