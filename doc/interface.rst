@@ -69,8 +69,8 @@ beat. ``s_chan_tuser[1]`` is set on the first beat of a pair and on no other
 beat. A pair is two packets, one of each point, in either order, the first
 of them starting with the pair-start bit.
 
-The ingest samples the committed configuration at the pair-start beat and
-keeps that copy for the pair's ingest and search, so both use the same port
+The ingest takes the configuration that is committed when the pair-start
+beat is accepted at the pin, and keeps that copy for the pair's ingest and search, so both use the same port
 counts. Each beat's four samples are written at address ``subband·8 + port``
 of the point's four channel macros.
 
@@ -136,9 +136,10 @@ report has no valid entry.
 Registers
 =========
 
-Addresses are byte offsets of 32-bit registers. Writes with any strobe low
-are applied to the bytes whose strobe is set. Unmapped addresses read zero
-and answer OKAY; writes to them are ignored.
+Addresses are byte offsets of 32-bit registers, and address bits 1:0 are
+ignored. Writes with any strobe low are applied to the bytes whose strobe is
+set. Unmapped addresses read zero and answer OKAY; writes to them are
+ignored.
 
 .. table:: Register map
 
@@ -172,8 +173,10 @@ core reset, and a commit made while the core is in reset takes effect after
 it. Beam bits at or above NB are ignored. For a 4-port point only beams 0 to 7
 exist.
 
-``irq`` is high while any bit of STATUS[1:0] is set together with its bit in
-IRQ_ENABLE. REPORT_SENT is set when a report's last beat is transferred.
+``irq`` is registered. It is high, one axil_clk cycle after the cause, while
+any bit of STATUS[1:0] is set together with its bit in IRQ_ENABLE.
+REPORT_SENT is set when a report's last beat is transferred. REPORT_COUNT
+wraps at 16 bits.
 
 Order of requests
 =================
@@ -200,8 +203,10 @@ AXI4-Lite handshakes
 --------------------
 
 The slave takes one transaction at a time. A write needs both AWVALID and
-WVALID; AWREADY and WREADY rise together for one cycle, and BVALID follows
-in the next cycle. A read raises ARREADY for one cycle and RVALID in the next.
+WVALID. When they are sampled high at edge k, AWREADY and WREADY are high for
+the one cycle after edge k+1, the write is taken at edge k+2 and BVALID rises
+in the next cycle. A read is taken the same way with ARREADY, and RVALID
+follows.
 When a read and a write are both pending, the read is taken first. BRESP and
 RRESP are always OKAY.
 
@@ -226,8 +231,8 @@ at which the reset pin is sampled low (assertion) or high (release).
                                                after edge 1; registers at reset values
                                                at edge 2
    axil_rst_n release                          AWREADY, WREADY and ARREADY low through
-                                               edge 2; a request can be taken from
-                                               edge 3
+                                               edge 3; a request can be taken at edge 4
+                                               at the earliest
    ==========================================  ======================================
 
 A core reset alone abandons the search, empties the channel store and the

@@ -41,6 +41,8 @@ module csi_chan_store
   logic        beat_start;
   logic        beat_point;
   logic        beat_last;
+  pair_cfg_t   beat_cfg;
+  logic        beat_cfg_valid;
 
   logic        state_clk;
   logic        pair_active;
@@ -110,6 +112,8 @@ module csi_chan_store
     beat_start <= s_chan_tuser[1];
     beat_point <= s_chan_tuser[0];
     beat_last <= s_chan_tlast;
+    beat_cfg <= cfg_committed;
+    beat_cfg_valid <= cfg_valid;
   end
 
   // a beat stays pending while the stored pair is protected, which holds the beat taken
@@ -163,13 +167,14 @@ module csi_chan_store
     next_first_point = first_point;
     next_index = beat_index + 8'd1;
     next_wait_counted = wait_counted;
-    // a pair start taken in the cycle after cfg_valid fell starts no pair, and its packet is discarded
+    // the configuration is the one committed when the beat was taken at the pin, also for a beat
+    // held during the protection; a pair start taken in the cycle after cfg_valid fell starts no pair
     if (beat_start) begin
       drop_old = pair_active;
       next_active = 1'b0;
       next_wait_counted = ~beat_last;
       drop_new = 1'b1;
-      if (cfg_valid) begin
+      if (beat_cfg_valid) begin
         sample_config = 1'b1;
         write_beat = 1'b1;
         write_point = beat_point;
@@ -237,7 +242,7 @@ module csi_chan_store
   );
 
   always_ff @(posedge config_clk) begin
-    pair_cfg <= cfg_committed;
+    pair_cfg <= beat_cfg;
   end
 
   // discard count
