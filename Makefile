@@ -18,7 +18,10 @@ NETLIST := $(SYNTH_DIR)/csi_engine.v
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/csi_engine/base
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
-FLOW_INPUTS := $(FLOW_CONFIG) $(wildcard flow/*) constraints/func.sdc constraints/shift.sdc
+FLOW_INPUTS := $(FLOW_CONFIG) $(addprefix flow/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
+	place.tcl checks.tcl) constraints/func.sdc constraints/shift.sdc
+CTS_INPUTS := flow/cts.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl constraints/func.sdc
+ROUTE_INPUTS := flow/route.mk flow/layer_rc.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -36,7 +39,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place route equivalence equivalence-synth early bench sim model layout-check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route image equivalence equivalence-synth early bench sim model layout-check ci signoff clean FORCE
 
 all: synth
 
@@ -72,12 +75,39 @@ place: $(FLOW_WORK)/ready
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	$(call export_layout,$<,$@,$(PLACED_NETLIST))
 
-route: $(FLOW_WORK)/ready
+# Each later stage starts again when its own settings or hooks change, and the flow then redoes the
+# stages after it.
+$(FLOW_WORK)/cts.sha256: $(FLOW_WORK)/ready FORCE
+	$(call stamp,$@,$(CTS_INPUTS),)
+
+$(FLOW_WORK)/cts.ready: $(FLOW_WORK)/cts.sha256
+	rm -f $(FLOW_RESULTS)/4_*
+	touch $@
+
+$(FLOW_WORK)/route.sha256: $(FLOW_WORK)/cts.ready FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),)
+
+$(FLOW_WORK)/route.ready: $(FLOW_WORK)/route.sha256
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	touch $@
+
+cts: $(FLOW_WORK)/cts.ready
+	$(ORFS) cts
+
+route: $(FLOW_WORK)/route.ready
 	$(ORFS) finish
 	$(MAKE) --no-print-directory $(FINAL_DEF)
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	$(call export_layout,$<,$@,$(FLOW_RESULTS)/6_final.v)
+
+# a small picture of the routed layout for the records
+LAYOUT_IMAGE := runs/layout.png
+
+image: route
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FLOW_WORK)/layout.png \
+		openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1
+	convert $(FLOW_WORK)/layout.png -resize 800x -colors 64 $(LAYOUT_IMAGE)
 
 # equivalence of the placed netlist, with its scan chains, against the RTL
 build/eq/place.sha256: FORCE
@@ -118,9 +148,19 @@ sim:
 model:
 	python3 -m pytest -q model
 
+UNIT_BENCHES := rsqrt log2 gram tri_update scorer ranker report_tx regs sequencer sram_256x32 chan_store beam_proj
+
+unit:
+	@printf '%s\n' $(UNIT_BENCHES) | xargs -P $(THREADS) -I{} sh -c \
+		'if tests/unit/run.sh {} 1 > build/unit-{}.out 2>&1; then echo "pass {}"; else echo "FAIL {}"; cat build/unit-{}.out; fi' \
+		| tee build/unit.summary
+	@echo "unit: $$(grep -c '^pass' build/unit.summary) passed, $$(grep -c '^FAIL' build/unit.summary) failed"
+	@! grep -q '^FAIL' build/unit.summary
+
 ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
