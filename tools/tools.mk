@@ -18,3 +18,6 @@ simulate = poppy sim -f tb/bench.f --top csi_engine_tb --seed $(SEED) $(1)
 EQUIVALENCE_VERSION := $(shell eqcheck --version)
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(THREADS) $(4)
+
+# netlist simulation in four states, with the kit's cell models and no specify paths: TOP, FILES, plusargs
+simulate_netlist = poppy sim -nospecify --top $(1) --seed $(SEED) $(2) $(3)
