@@ -30,7 +30,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 
 LAYOUT_CHECK := scripts/check_layout.tcl
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes, so stages follow content.
 define stamp
@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route image equivalence equivalence-synth early bench sim model layout-check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route image equivalence equivalence-synth early bench sim model unit layout-check ci signoff clean FORCE
 
 all: synth
 
@@ -172,3 +172,94 @@ signoff: route
 
 clean:
 	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff
+
+# own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
+OWN := build/own
+OWN_LAYOUT := $(if $(wildcard $(FINAL_DEF)),final,placed)
+OWN_DEF := $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+OWN_NETLIST := $(if $(wildcard $(FINAL_DEF)),$(FLOW_RESULTS)/6_final.v,$(PLACED_NETLIST))
+SCAN_ORDER := $(FLOW_WORK)/reports/asap7/csi_engine/base/scan_chains.txt
+OWN_TCL = openroad -no_init -no_splash -threads $(THREADS) -exit
+OWN_NOISE := '^\[(INFO|WARNING)|^OpenROAD|^Features|^This program|^license|^Use |^ +[A-Za-z0-9_]+$$|^$$'
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+NETLIST_MODELS := $(OWN)/cells/logic.v $(OWN)/cells/sequential.v sim/fakeram7_256x32.sv sim/fakeram7_128x64.sv
+POWER_RUNS := workload partial idle
+POWER_WORK := $(OWN)/power/$(OWN_LAYOUT)
+
+# runs a check into its log and shows the log without the tools' notes: COMMAND, LOG
+own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
+	{ grep -E -v $(OWN_NOISE) $(2) || true; } && exit $${status:-0}
+
+.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x
+
+own-checks:
+	@failed=""; \
+	for check in slvt clock-gating clock-tree scan reset-x power; do \
+		$(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# The kit's models name the RVT cells only, so each file is repeated for the other threshold voltages.
+$(OWN)/cells/logic.v: $(KIT_MODELS)/empty.v
+	mkdir -p $(dir $@)
+	for vt in L R SL; do \
+		sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS)/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v $(KIT_MODELS)/empty.v; \
+	done > $@
+
+$(OWN)/cells/sequential.v: $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(dir $@)
+	for vt in L R SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $<; done > $@
+
+own-slvt:
+	$(call own_run,OWN_DESIGN=$(NETLIST) $(OWN_TCL) scripts/slvt_share.tcl,$(OWN)/slvt_synth.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) $(OWN_TCL) scripts/slvt_share.tcl,$(OWN)/slvt_$(OWN_LAYOUT).log)
+
+own-clock-gating:
+	$(call own_run,OWN_DESIGN=$(NETLIST) $(OWN_TCL) scripts/clock_gating.tcl,$(OWN)/clock_gating_synth.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) $(OWN_TCL) scripts/clock_gating.tcl,$(OWN)/clock_gating_$(OWN_LAYOUT).log)
+
+own-clock-tree:
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=SS OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_SS.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=FF OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_FF.log)
+
+own-scan: $(NETLIST_MODELS)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CHAIN_ORDER=$(SCAN_ORDER) OWN_CHAIN_TABLE=$(OWN)/scan/chains.hex \
+		$(OWN_TCL) scripts/scan_chains.tcl,$(OWN)/scan/chains.log)
+	$(call own_run,$(call simulate_netlist,scan_shift_tb,$(NETLIST_MODELS) $(OWN_NETLIST) scripts/scan_shift_tb.sv,\
+		+chains=$(OWN)/scan/chains.hex),$(OWN)/scan/shift.log)
+
+own-reset-x: $(NETLIST_MODELS)
+	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(NETLIST) scripts/reset_x_tb.sv,),$(OWN)/reset_x_synth.log)
+	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(OWN_NETLIST) scripts/reset_x_tb.sv,),$(OWN)/reset_x_$(OWN_LAYOUT).log)
+
+# power: each run's window from the bench's figures on the RTL, its activity from the netlist, three runs at a time
+$(POWER_WORK)/%.window: $(RTL) tb/csi_engine_tb.sv scripts/activity_window.tcl
+	mkdir -p $(dir $@)
+	$(call simulate,+test=$*) > $(POWER_WORK)/$*.rtl.log 2>&1 || { tail -5 $(POWER_WORK)/$*.rtl.log; exit 1; }
+	tclsh scripts/activity_window.tcl $* $(POWER_WORK)/$*.rtl.log > $@
+
+# The dump of every cell pin runs to gigabytes, so it is compressed on its way to the disk. A run that
+# fails before it opens the dump would leave the compressor waiting, so the pipe is then closed by hand.
+$(POWER_WORK)/%.vcd.gz: $(POWER_WORK)/%.window $(OWN_NETLIST) $(NETLIST_MODELS) scripts/activity_tb.sv
+	rm -f $@.pipe && mkfifo $@.pipe && { gzip -1 < $@.pipe > $@.part & } && \
+	{ $(call simulate_netlist,activity_tb,$(NETLIST_MODELS) $(OWN_NETLIST) tb/csi_engine_tb.sv scripts/activity_tb.sv,\
+		$$(cat $<) +activity=$@.pipe) > $(POWER_WORK)/$*.gate.log 2>&1 || \
+		{ : > $@.pipe; wait; tail -5 $(POWER_WORK)/$*.gate.log; exit 1; }; } && \
+	wait && rm $@.pipe && mv $@.part $@
+	grep "activity window" $(POWER_WORK)/$*.gate.log
+
+$(POWER_WORK)/parasitics.done: $(OWN_DEF)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_WORK=$(POWER_WORK) OWN_RUNS= \
+		openroad -no_init -no_splash -threads 1 -exit scripts/power.tcl,$(POWER_WORK)/parasitics.log)
+	touch $@
+
+$(POWER_WORK)/%.power: $(POWER_WORK)/%.vcd.gz $(POWER_WORK)/parasitics.done scripts/power.tcl
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_WORK=$(POWER_WORK) OWN_RUNS=$* OWN_SCOPE=activity_tb/bench/dut \
+		openroad -no_init -no_splash -threads 1 -exit scripts/power.tcl,$(POWER_WORK)/$*.power.log)
+
+.PRECIOUS: $(POWER_WORK)/%.window $(POWER_WORK)/%.vcd.gz
+
+own-power:
+	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
+	tclsh scripts/power_ratio.tcl $(POWER_WORK) | tee $(POWER_WORK)/ratio.log

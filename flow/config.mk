@@ -38,7 +38,6 @@ export PRE_FLOORPLAN_TCL = $(CSI_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CSI_ROOT)/flow/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0
 export SKIP_REPAIR_TIE_FANOUT = 0
 export TIE_SEPARATION = 0
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -88,5 +87,6 @@ export POST_GLOBAL_PLACE_TCL = $(CSI_ROOT)/flow/place.tcl
 export SKIP_REPORT_METRICS = 1
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 
-# final report
-export PRE_FINAL_REPORT_TCL = $(CSI_ROOT)/flow/layer_rc.tcl
+# clock tree, routing and the final views
+include $(CSI_ROOT)/flow/cts.mk
+include $(CSI_ROOT)/flow/route.mk

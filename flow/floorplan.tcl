@@ -114,6 +114,15 @@ namespace eval floorplan {
     variable channel_height [$channel_master getHeight]
     variable ablk_width [[$column_macro getMaster] getWidth]
 
+    # Macros that stand side by side keep the widest spacing rule of the layers that their obstructions
+    # cover, since the macro widths are no multiple of the site and would otherwise leave a sliver.
+    variable macro_spacing 0
+    foreach master [list $channel_master [$column_macro getMaster]] {
+        foreach obstruction [$master getObstructions] {
+            set macro_spacing [expr {max($macro_spacing, [[$obstruction getTechLayer] getSpacing])}]
+        }
+    }
+
     # pin channel between facing macro columns
     variable macro_pins [signal_pins $channel_master any]
     variable vertical_tracks [expr {1.0 / [microns [[$tech findLayer M3] getPitchX]] \
@@ -142,6 +151,7 @@ namespace eval floorplan {
         variable channel_width
         variable channel_height
         variable ablk_width
+        variable macro_spacing
         variable pin_channel
         variable site_width
         variable row_height
@@ -155,7 +165,7 @@ namespace eval floorplan {
             if {$antenna % 2 == 0} {
                 set x [snap_up [expr {$x + $channel_width + $pin_channel}] $lx $site_width]
             } else {
-                set x [snap_up [expr {$x + $channel_width}] $lx $site_width]
+                set x [snap_up [expr {$x + $channel_width + $macro_spacing}] $lx $site_width]
             }
         }
         set array_east [expr {[lindex $columns 3] + $channel_width}]
@@ -190,7 +200,7 @@ namespace eval floorplan {
         # A-block pair below the Gram unit and the triangular update, pins facing each
         set middle [expr {($array_east + $ux) / 2}]
         set column_x [snap_down [expr {$middle - $ablk_width}] $lx $site_width]
-        set factor_x [snap_up [expr {$column_x + $ablk_width}] $lx $site_width]
+        set factor_x [snap_up [expr {$column_x + $ablk_width + $macro_spacing}] $lx $site_width]
         lappend places [list $column_macro $column_x $ly R0]
         lappend places [list $factor_macro $factor_x $ly MY]
         return $places

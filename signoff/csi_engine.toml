@@ -3,10 +3,15 @@ design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 patience = 3
 
+# A layout kept aside can be judged with -D layout=FOLDER -D netlist=FILE.
+[vars]
+layout = "build/flow/results/asap7/csi_engine/base"
+netlist = "build/synth/csi_engine.v"
+
 [files]
-synth = "build/synth/csi_engine.v"
-def = "build/flow/results/asap7/csi_engine/base/6_final.def"
-gds = "build/flow/results/asap7/csi_engine/base/6_final.gds"
+synth = "$netlist"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -109,7 +114,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement; in the RTL scan_in is unread and scan_out is tied low"
 
+# BRESP and RRESP are always OKAY (doc/interface.rst, AXI4-Lite handshakes).
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "BRESP and RRESP are always OKAY, so all four bits are tied low"
+
+# Registers are word-addressed and no field reaches above bit 23 (doc/interface.rst, Registers).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "address bits 1:0 are ignored, since registers are 32-bit words, and the widest writable field is NOISE_VAR bits 23:0, so the top data byte and its strobe are never stored"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches (DLLx1) where a scan chain passes from one clock domain to the other; open while the clock is low, they give the shift path between the two clock trees half a shift cycle of hold margin"
+
+# The block is fed from the chip's bumps through its M9 straps. Each rail's bumps lie 43.2 um apart in x,
+# on every second M9 strap of that rail, and 50 um apart in y, and each feeds its strap at three points
+# under a 16 um pad (doc/integration.rst).
+[power]
+mode = "func"
+# The specification assumes 1.5 mW for each SRAM that the workload accesses, and all ten are: a search
+# reads the eight channel macros of both points and both A-block macros. Liberty's clock energy gave the
+# least-used instance of each macro 0.143 mW (fakeram7_256x32, point A's channel macros) and 0.316 mW
+# (fakeram7_128x64, the A factor) in the workload of run1, so each instance gets the difference on top.
+macro_mw.fakeram7_256x32 = 1.357
+macro_mw.fakeram7_128x64 = 1.184
+sources.VDD = [
+    ["M9", 10.76, 25.16], ["M9", 10.76, 31.16], ["M9", 10.76, 37.16], ["M9", 53.96, 25.16],
+    ["M9", 53.96, 31.16], ["M9", 53.96, 37.16], ["M9", 97.16, 25.16], ["M9", 97.16, 31.16],
+    ["M9", 97.16, 37.16], ["M9", 140.36, 25.16], ["M9", 140.36, 31.16], ["M9", 140.36, 37.16],
+    ["M9", 10.76, 75.16], ["M9", 10.76, 81.16], ["M9", 10.76, 87.16], ["M9", 53.96, 75.16],
+    ["M9", 53.96, 81.16], ["M9", 53.96, 87.16], ["M9", 97.16, 75.16], ["M9", 97.16, 81.16],
+    ["M9", 97.16, 87.16], ["M9", 140.36, 75.16], ["M9", 140.36, 81.16], ["M9", 140.36, 87.16],
+]
+sources.VSS = [
+    ["M9", 29.16, 25.16], ["M9", 29.16, 31.16], ["M9", 29.16, 37.16], ["M9", 72.36, 25.16],
+    ["M9", 72.36, 31.16], ["M9", 72.36, 37.16], ["M9", 115.56, 25.16], ["M9", 115.56, 31.16],
+    ["M9", 115.56, 37.16], ["M9", 158.76, 25.16], ["M9", 158.76, 31.16], ["M9", 158.76, 37.16],
+    ["M9", 29.16, 75.16], ["M9", 29.16, 81.16], ["M9", 29.16, 87.16], ["M9", 72.36, 75.16],
+    ["M9", 72.36, 81.16], ["M9", 72.36, 87.16], ["M9", 115.56, 75.16], ["M9", 115.56, 81.16],
+    ["M9", 115.56, 87.16], ["M9", 158.76, 75.16], ["M9", 158.76, 81.16], ["M9", 158.76, 87.16],
+]

@@ -1,0 +1,2 @@
+# final report
+export PRE_FINAL_REPORT_TCL = $(CSI_ROOT)/flow/layer_rc.tcl
