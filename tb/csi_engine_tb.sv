@@ -184,7 +184,7 @@ module csi_engine_tb;
   endtask
 
   // clock generation
-  // axil_clk toggles on every clk rising edge in the same process, so both domains see one time step per shared edge
+  // axil_clk toggles on every clk rising edge in the same process, so both domains see one time step per common edge
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0) begin
@@ -715,7 +715,7 @@ module csi_engine_tb;
     $display("case %s: %0d pairs, %0d beats", name, pair_total, beat_total);
   endtask
 
-  // stream helpers; bench state is changed on the falling edge only
+  // stream tasks; bench state is changed on the falling edge only
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
