@@ -153,9 +153,9 @@ Results
    SLVT share              15.3% (7,821 of 51,265 standard cells)          second routed layout
    SLVT share              19.5% (8,411 of 43,146)                         its synthesized netlist
    clock-gated flip-flops  98.2% (6,571 of 6,692), both netlists           second routed layout
-   full-load power         FULL_MW mW standard cells, macros MACRO_MW mW   second routed layout, typical
-   partial-load power      5.44 mW, PARTIAL_PCT of full load               second routed layout, typical
-   idle power              1.44 mW, IDLE_PCT of full load                  second routed layout, typical
+   full-load power         12.89 mW standard cells, macros 7.86 mW   second routed layout, typical
+   partial-load power      5.44 mW, 42.2% of full load               second routed layout, typical
+   idle power              1.44 mW, 11.2% of full load                  second routed layout, typical
    clk insertion, slow     268.9 to 307.2 ps, mean 293.6, skew 38.3        second routed layout
    axil_clk, slow          287.8 to 292.8 ps, mean 290.4, skew 5.0         second routed layout
    clk insertion, fast     148.2 to 172.1 ps, mean 164.1, skew 23.9        second routed layout
@@ -170,7 +170,7 @@ All checks passed on that run. The first routed layout gave 15.0% SLVT,
 a ``clk`` skew of 33.0 ps (slow) and 19.5 ps (fast), and passed scan shift and
 reset from X. On the placed layout before the clock tree, the clock-tree check
 failed as it must: neither clock had a tree, and the ``clk`` skew was 767.5
-ps. ``make own-checks`` took MINUTES minutes with four threads, most of it in
+ps. ``make own-checks`` took 19 minutes with four threads, most of it in
 ``own-power``.
 
 Each check was seen to fail once on a bad input, made by editing a copy in
