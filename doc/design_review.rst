@@ -26,97 +26,97 @@ Findings
      - high
      - Gram entries stay unscaled; each layer's diagonal is regularized by σ²·r·P and its term is log2(d²) − log2(σ²·r·P)
      - model: pairs mixing ranks and port counts against floating-point log2 det; bench runs mixed and workload
-     - covered by the model tests (float comparison); bench open
+     - covered: model tests test_mixed_ranks_against_float and test_mixed_ports_against_float; bench runs mixed and workload pass (sign-off bench check, sign-off run route2)
    * - R2
      - a core reset in mid-traffic accepts a channel beat on the edge at which the store clears, and a cut report runs into the next one
      - high
      - ready and valid forced low by the registered reset flag; pair-start bit and resynchronisation (S1); report header code; encoder shares rst_n
      - bench runs reset_core, reset_axil and framing (short and long points)
-     - open
+     - covered: bench runs reset_core, reset_axil and framing pass (sign-off run route2)
    * - R3
      - the factor order [A, B] gives per-layer terms of another decoding (3.459 and 0.126 bits against 2.585 and 1.000)
      - medium
      - order kept; only the joint score, which does not depend on the order, is ranked and reported
      - model: one-subband case (3.585 bits) and the floating-point comparison
-     - covered by the model tests
+     - covered: model tests test_review_example_scores and test_review_example_through_search
    * - R4
-     - with 64 B hypotheses per A the whole- search figure cannot reach 16 cycles
+     - with 64 B hypotheses per A the whole-search figure cannot reach 16 cycles
      - medium
      - figure measured with 128 B hypotheses per A; goal 16.5
      - bench run workload, FIGURE subband_hypothesis_cycles
-     - open
+     - covered: bench run workload gives 16.151 cycles (sign-off run route2)
    * - R5
      - a search can start on register defaults or a half-written configuration
      - medium
      - ENABLE defaults off; COMMIT register; configuration sampled per pair (S3); report buffer decoupled from the ranker
      - bench runs reset_axil, backpressure and regs
-     - open
+     - covered: bench runs reset_axil, backpressure and regs pass (sign-off run route2)
    * - R6
      - synchronous resets miss registers behind closed clock gates; the first report carries phantom entries
      - medium
      - every clock gate held open while its domain's reset is asserted
      - sign-off gatesim from random starts; the four-state reset simulation
-     - open
+     - covered: sign-off gatesim passes (sign-off run route2); make own-reset-x passes on the routed netlist
    * - R7
      - scan shift at clk/2 on the AXI4-Lite segment misaligns the chains
      - medium
      - the clock generator bypasses its divider in shift; shift mode times both clocks at 5 ns
      - scan shift simulation with both clock pins on the test clock
-     - open
+     - covered: make own-scan shifts every chain of the routed netlist with both clock pins on the test clock
    * - R8
      - SRAM power counted on all ten macros, and twice
      - medium
      - wrappers gate the macro clock on chip enable; macro power added only where the Liberty falls short of 1.5 mW per accessed macro
      - sign-off power per macro; IR-drop run with the stated sources
-     - open
+     - covered: sign-off power and ir pass with the M9 bump sources of signoff/csi_engine.toml, IR drop 2.30% (sign-off run route2)
    * - R9
      - an outline sized from the synthesized area starts near 58%
      - low
      - utilization measured after the scan swap, with taps
      - layout check on the placed design
-     - open
+     - covered: make layout-check reads 53.98% after the scan swap, with taps
    * - R10
-     - Q1.9 saturates +1 and +j, biasing          l co-phasing
-     - ow       t
-     - able holds exp(jπ(2e+1)/16); the rotation  m cancels in every Gram entry
-     - odel test of rotation invariance; table    o formula test
-     - pen
+     - Q1.9 saturates +1 and +j, biasing co-phasing
+     - low
+     - table holds exp(jπ(2e+1)/16); the rotation cancels in every Gram entry
+     - model test of rotation invariance; table formula test
+     - covered: model tests test_common_rotation_float, test_common_rotation_fixed_point and test_phase_table_formula
    * - S1
-     - a core reset released between packets      h loses P0(1), then pairs P1(1) with P0(2) and the slip never ends
-     - igh      p
-     - air-start bit in s_chan_tuser[1]; after a  b reset or a discarded point the store empties and waits for a pair start
-     - ench run framing (slip after reset)        o
-     - pen
+     - a core reset released between packets loses P0(1), then pairs P1(1) with P0(2) and the slip never ends
+     - high
+     - pair-start bit in s_chan_tuser[1]; after a reset or a discarded point the store empties and waits for a pair start
+     - bench run framing (slip after reset)
+     - covered: bench run framing passes (sign-off run route2)
    * - S2
      - a full store keeps accepting beats until the search starts and overwrites the waiting pair
      - high
      - s_chan_tready falls after the completing beat; a beat already accepted waits in a skid register until the last channel read
      - bench runs framing and backpressure
-     - covered by the model tests
+     - covered: bench runs framing and backpressure pass (sign-off run route2)
    * - S3
      - ingest and search can use different port counts for one stored pair
      - high
      - configuration sampled at the pair-start beat and used for the pair's ingest and search
      - bench run framing (commit between the two points); no beat accepted before a commit
-     - open
+     - covered: bench run framing passes (sign-off run route2)
    * - S4
      - pin skew between clk and axil_clk breaks hold on paths between the clocks
      - medium
      - integration limit of 10 ps between the pins; 10 ps added to the uncertainty of paths between the clocks
      - sign-off sdc and slack checks on the constraints
-     - open
+     - covered: sign-off sdc and slack pass in both modes (sign-off run route2)
    * - S5
      - a committed configuration may be lost by a core reset while the registers still show it
      - medium
      - committed configuration and CONFIG_VALID kept in the AXI4-Lite domain, cleared only by axil_rst_n
      - bench run reset_core (no commit after the reset)
-     - open
+     - covered: bench run reset_core passes (sign-off run route2)
    * - S6
      - two rules disagree on whether a search may start while a report waits
      - medium
      - the report buffer is no start condition; a finished search waits for the buffer
      - bench run backpressure (commit while a report waits)
-     - open
+     - covered: bench run backpressure passes (sign-off run route2)
 
 Budgets checked and found sound in the review: the hypothesis counts and the
 16-entry phase table, single-port macro bandwidth in every slot, the
