@@ -30,7 +30,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 
 LAYOUT_CHECK := scripts/check_layout.tcl
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes, so stages follow content.
 define stamp
