@@ -70,8 +70,11 @@ beat. A pair is two packets, one of each point, in either order, the first
 of them starting with the pair-start bit.
 
 The ingest takes the configuration that is committed when the pair-start
-beat is accepted at the pin, and keeps that copy for the pair's ingest and search, so both use the same port
-counts. Each beat's four samples are written at address ``subband·8 + port``
+beat is accepted at the pin, and keeps that copy for the pair's ingest and
+search, so both use the same port counts. A commit takes effect at the
+axil_clk edge at which the COMMIT write's BVALID rises. A pair-start beat
+accepted at a later clk edge takes the new configuration, and one accepted at
+that edge or before takes the previous one. Each beat's four samples are written at address ``subband·8 + port``
 of the point's four channel macros.
 
 .. table:: Ingest outcomes
