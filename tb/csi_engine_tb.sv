@@ -1424,6 +1424,14 @@ module csi_engine_tb;
     expect_register(ADDR_P0_BEAMS, 32'hFFFF_FFFF, 32'h1278, "P0_BEAMS byte 0 strobed");
     axil_write(ADDR_P0_BEAMS, 32'h0000_9A00, 4'b0000);
     expect_register(ADDR_P0_BEAMS, 32'hFFFF_FFFF, 32'h1278, "P0_BEAMS with no strobe");
+    axil_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'b1110);
+    axil_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFD, 4'b1110);
+    axil_write(ADDR_P0_CFG, 32'hFFFF_FFFD, 4'b1110);
+    axil_write(ADDR_P1_CFG, 32'hFFFF_FFFD, 4'b1110);
+    expect_register(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a write without byte 0");
+    expect_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h2, "IRQ_ENABLE after a write without byte 0");
+    expect_register(ADDR_P0_CFG, 32'hFFFF_FFFF, 32'h2, "P0_CFG after a write without byte 0");
+    expect_register(ADDR_P1_CFG, 32'hFFFF_FFFF, 32'h2, "P1_CFG after a write without byte 0");
 
     // read-only registers and unmapped addresses
     write_register(ADDR_ID, 32'h0);
