@@ -179,7 +179,7 @@ Column j, in order, from the entries of R and the earlier columns of L:
 
 The sums run over exact products (LSB 2^-32), and each sum is rounded once.
 The value of L_ij is t_ij / d_j. The reciprocal of the last column is not
-needed.
+needed and is not computed.
 
 Reciprocal square root
 ----------------------
@@ -316,7 +316,9 @@ configuration lacks is idled, not compacted: a 4-port point reads no port
 above 3 (the macros' chip enables stay low), and at rank 1 the layer-1
 operands are held by their isolation enables and the layer-1 accumulators'
 clocks are gated. The isolation enables are registered one cycle ahead and
-replicated per lane.
+replicated per lane. The Gram unit likewise loads no operand for an entry of a
+missing layer, and clocks each entry register once in a slot that forms the
+entry.
 
 After the last slot of an A pass, and after the last B pass of an A
 hypothesis, the sequencer waits until the datapath is idle. This keeps the
@@ -399,9 +401,12 @@ Each macro sits behind its wrapper, the only module that names it. The
 wrapper gates the macro's clock while chip enable is low, because the kit's
 Liberty charges the clock energy on every edge. Every read is captured in a
 register in the wrapper, placed next to the macro. A request made in cycle t
-(from registers) gives data in the read register in cycle t+2. Read data are
-undefined while chip enable is low, a read during a write returns the old
-word, and there is no write mask.
+(from registers) gives data in the read register in cycle t+2. The read
+register is clocked only in the cycle after a read, so it holds its word until
+the next read. Read data are undefined while chip enable is low, a read during
+a write returns the old word, and there is no write mask. Every chip enable is
+low from the edge that clears the core logic in a core reset until that logic
+runs again, so no macro is accessed during the reset.
 
 Clocks, resets and test
 =======================
@@ -429,7 +434,9 @@ only on an axil_clk edge.
 
 Each domain has a synchronous active-low reset (``rst_n``, ``axil_rst_n``)
 that passes through a two-stage register pipeline before it reaches the logic.
-Every clock gate is held open while its domain's reset is asserted. Each
+Every clock gate in front of a register that has a reset is held open while
+its domain's reset is asserted. The macro wrappers' gates need not be, because
+their registers have no reset and no macro is accessed during a core reset. Each
 port's ready and valid outputs are forced low by the same registered reset
 flag that resets the logic behind it. What each reset does, and its
 latencies, are given in ``doc/interface.rst``.
@@ -498,8 +505,8 @@ Unit interfaces
 
 All units run on ``clk`` except ``csi_regs``, which runs on ``axil_clk``. Core
 units take ``core_rst``, the active-high output of the core reset pipeline,
-and ``scan_en`` for their clock gates. A unit's clock gates are held open
-while ``core_rst`` is high. Types are in ``rtl/csi_pkg.sv``.
+and ``scan_en`` for their clock gates. A unit's clock gates in front of
+registers with a reset are held open while ``core_rst`` is high. Types are in ``rtl/csi_pkg.sv``.
 
 .. table:: Signals between units
 
