@@ -153,9 +153,9 @@ Results
    SLVT share              15.3% (7,821 of 51,265 standard cells)          second routed layout
    SLVT share              19.5% (8,411 of 43,146)                         its synthesized netlist
    clock-gated flip-flops  98.2% (6,571 of 6,692), both netlists           second routed layout
-   full-load power         12.89 mW standard cells, macros 7.86 mW   second routed layout, typical
-   partial-load power      5.44 mW, 42.2% of full load               second routed layout, typical
-   idle power              1.44 mW, 11.2% of full load                  second routed layout, typical
+   full-load power         12.89 mW standard cells, macros 7.86 mW         second routed layout, typical
+   partial-load power      5.44 mW, 42.2% of full load                     second routed layout, typical
+   idle power              1.44 mW, 11.2% of full load                     second routed layout, typical
    clk insertion, slow     268.9 to 307.2 ps, mean 293.6, skew 38.3        second routed layout
    axil_clk, slow          287.8 to 292.8 ps, mean 290.4, skew 5.0         second routed layout
    clk insertion, fast     148.2 to 172.1 ps, mean 164.1, skew 23.9        second routed layout
@@ -190,6 +190,71 @@ Each check was seen to fail once on a bad input, made by editing a copy in
                      ``u_report_tx.tlast_q``                                           FAIL
    ================  ================================================================  ===========================
 
+Unit-level checks of internal activity
+======================================
+
+Some rules of the specification govern activity inside a unit that does not
+reach the engine's ports. The top-level testbench does not look inside the
+design, so it cannot see them, and five mutants that the sign-off command's
+mutant check left alive change nothing but such activity. The unit benches in
+``tests/unit/`` check these rules, from the unit's ports where the effect
+shows there and otherwise from an internal enable or gated clock by
+hierarchical reference. ``make unit`` runs all twelve benches in Verilator,
+each in a few seconds.
+
+.. table:: Rules checked in the unit benches
+
+   ===============  ==============================================  ====================================
+   unit bench       rule                                            observed
+   ===============  ==============================================  ====================================
+   ``chan_store``   every chip enable is low from the edge that     ``ram_chip_enable`` after every
+                    clears the core logic in a core reset until     edge at which ``core_rst`` is high
+                    the logic runs again, with resets placed in a
+                    read and in a write to each point
+   ``sram_256x32``  the read register of both wrappers holds its    ``read_data``
+                    word through idle cycles and writes until the
+                    next read
+   ``tri_update``   one reciprocal square root in a slot for each   ``u_rsqrt.in_valid``, counted per
+                    column whose reciprocal a later column uses     slot
+                    (A pass 1 at rank 1 and 2 at rank 2, B pass
+                    none at rank 1 and 1 at rank 2)
+   ``gram``         each entry register is clocked once in a slot   gated clocks of the seven entry
+                    that forms the entry and never otherwise, and   registers and of the two operand
+                    each multiplier pair loads operands only in     registers, counted per slot
+                    the two cycles of each entry that it forms
+   ===============  ==============================================  ====================================
+
+On the RTL all four benches pass. The ``tri_update`` bench counts 224, 576, 0
+and 864 reciprocal square roots in its 224 A-pass slots at rank 1, 288 at
+rank 2, 768 B-pass slots at rank 1 and 864 at rank 2. The ``gram`` bench
+counts one x10 clock in each of its 1,024 rank-2 slots, and no layer-1
+operand load in its 224 A-pass and 320 B-pass slots with every point at
+rank 1. The ``chan_store`` bench adds four core resets, with a read and with
+a write in flight to each point at the edge that clears the logic.
+
+Each check was seen to fail on a copy of one RTL file with one mutation, built
+by a copy of ``tests/unit/run.sh`` that takes the copy in place of the
+original, and to pass again on the real file.
+
+.. table:: Unit checks seen to fail
+
+   ===============  ==============================================  ====================================
+   unit bench       bad input                                       result
+   ===============  ==============================================  ====================================
+   ``sram_256x32``  ``csi_sram_128x64`` with ``read_pending``       wide read register takes the word
+                    stuck at 1                                      that a later write replaced, FAIL
+   ``chan_store``   ``csi_chan_store`` without the core reset term  ``ram_chip_enable[6]`` high after
+                    of ``chip_enable_q`` in point 1, antenna 2      the clearing edge of three resets,
+                                                                    in a read and in writes, FAIL
+   ``tri_update``   ``csi_tri_update`` with ``b2`` stuck at 1 in    768 B-pass slots at rank 1 with one
+                    the B0 term of ``rsqrt_issue``                  reciprocal square root, FAIL
+   ``gram``         ``csi_gram`` with ``at[6] & ~pass_b`` inverted  1,042 slots wrong, x10 clocked up to
+                    in ``store_x10``                                16 times in a slot, FAIL
+   ``gram``         ``csi_gram`` with the pair-Y load of B-pass     1,056 slots wrong, two layer-1
+                    cycles 3 and 5 stuck at 1                       operand loads in every B-pass slot
+                                                                    at rank 1, FAIL
+   ===============  ==============================================  ====================================
+
 Not covered
 ===========
 
@@ -199,6 +264,8 @@ Not covered
   checks.
 * The scan check shifts only. Capture, and the test coverage of the chains,
   are not simulated.
+* The unit activity checks count reciprocal square roots, entry clocks and
+  operand loads in each slot, not the cycle of each within the slot.
 * The reset check applies both resets together from X. Each reset alone, in
   mid-traffic, is tested by the bench's runs on the RTL and, through the
   sign-off command, on the netlists.

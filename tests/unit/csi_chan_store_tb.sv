@@ -143,6 +143,25 @@ module csi_chan_store_tb;
     end
   end
 
+  // no chip enable from the edge that clears the logic in a core reset until the logic runs again
+  logic reset_at_edge = 1'b0;
+  int   reset_cycles = 0;
+  int   reset_accesses = 0;
+
+  always @(posedge clk) begin
+    reset_at_edge <= core_rst;
+  end
+
+  always @(negedge clk) begin
+    if (reset_at_edge) begin
+      reset_cycles = reset_cycles + 1;
+      if (ram_chip_enable != 8'd0) begin
+        reset_accesses = reset_accesses + 1;
+        $display("FAIL chip enables %b in a core reset (cycle %0d)", ram_chip_enable, cycle);
+      end
+    end
+  end
+
   task automatic check(input string what, input logic [127:0] got, input logic [127:0] expected);
     if (got === expected) begin
       passed++;
@@ -298,6 +317,46 @@ module csi_chan_store_tb;
     step(cycles);
     rst_n = 1'b1;
     step(4);
+  endtask
+
+  // assert the reset with the requests running, and stop them at the edge that clears the logic, as
+  // the registers that drive them do; returns that edge
+  task automatic reset_with_requests(input logic reading, input logic point, output int clear_edge);
+    logic clearing;
+    chan_rd_en = reading;
+    chan_rd_point = point;
+    rst_n = 1'b0;
+    do begin
+      chan_rd_addr = 8'($urandom());
+      clearing = core_rst;
+      step();
+    end while (!clearing);
+    clear_edge = cycle;
+    chan_rd_en = 1'b0;
+    stream_queue.delete();
+    step(3);
+    rst_n = 1'b1;
+    step(4);
+  endtask
+
+  task automatic reset_in_mid_read(input logic point, input pair_cfg_t config_value);
+    int clear_edge;
+    push_pair(point, config_value);
+    wait_pair_ready();
+    reset_with_requests(1'b1, point, clear_edge);
+    check("reset in mid-read: pair cleared", {63'd0, pair_ready}, 64'd0);
+  endtask
+
+  task automatic reset_in_mid_write(input logic point);
+    int clear_edge;
+    int accepted_before = accept_edges.size();
+    push_packet(point, 1'b1, 128, 127);
+    while (accept_edges.size() < accepted_before + 20) begin
+      step();
+    end
+    reset_with_requests(1'b0, point, clear_edge);
+    check("reset in mid-write: a beat taken at the edge before the clearing one",
+          64'(accept_edges[accept_edges.size() - 1]), 64'(clear_edge - 1));
   endtask
 
   initial begin
@@ -522,6 +581,16 @@ module csi_chan_store_tb;
     check("reset clears a stored pair", {63'd0, pair_ready}, 64'd0);
     check("tready returns after a reset", {63'd0, s_chan_tready}, 64'd1);
 
+    // core resets with macro requests in flight, read and write, to each point
+    reset_cycles = 0;
+    for (int point = 0; point < 2; point++) begin
+      reset_in_mid_read(1'(point), config_a);
+      reset_in_mid_write(1'(point));
+    end
+    check("core reset cycles watched", 64'(reset_cycles), 64'(4 * 6));
+    push_pair(1'b1, config_a);
+    check_pair("pair after resets in mid-read and mid-write", config_a);
+
     // the count saturates at 16 bits
     for (int index = 0; index < 65540; index++) begin
       push_packet(1'b0, 1'b0, 1, 0);
@@ -530,6 +599,7 @@ module csi_chan_store_tb;
     step(4);
     check("count saturates", 64'(discard_count), 64'hffff);
 
+    check("no chip enable in a core reset", 64'(reset_accesses), 64'd0);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "csi_chan_store_tb failed");

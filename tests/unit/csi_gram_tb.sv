@@ -135,6 +135,101 @@ module csi_gram_tb;
     end
   end
 
+  // activity per slot
+  // Each entry register must be clocked once in a slot that forms the entry and never otherwise, and
+  // each pair must load operands only in the two cycles of each entry that it forms. The slot count
+  // moves at the falling edge before proj_valid is taken, because a gated edge at the rising edge
+  // that takes proj_valid belongs to the new slot.
+  int entry_clocks [MAX_SLOTS][7];
+  int operand_loads [MAX_SLOTS][2];
+  int slots_in = 0;
+  int stray_clocks = 0;
+
+  task automatic count_entry_clock(input int entry);
+    if (!core_rst) begin
+      if (slots_in == 0) begin
+        stray_clocks++;
+      end else begin
+        entry_clocks[slots_in - 1][entry]++;
+      end
+    end
+  endtask
+
+  task automatic count_operand_load(input int pair);
+    if (!core_rst) begin
+      if (slots_in == 0) begin
+        stray_clocks++;
+      end else begin
+        operand_loads[slots_in - 1][pair]++;
+      end
+    end
+  endtask
+
+  always @(posedge dut.d0_clk) count_entry_clock(6);
+  always @(posedge dut.d1_clk) count_entry_clock(5);
+  always @(posedge dut.x10_clk) count_entry_clock(4);
+  always @(posedge dut.c00_clk) count_entry_clock(3);
+  always @(posedge dut.c01_clk) count_entry_clock(2);
+  always @(posedge dut.c10_clk) count_entry_clock(1);
+  always @(posedge dut.c11_clk) count_entry_clock(0);
+  always @(posedge dut.g_pair[0].operand_clk) count_operand_load(0);
+  always @(posedge dut.g_pair[1].operand_clk) count_operand_load(1);
+
+  task automatic check_activity();
+    string kinds [6] = '{"A pass rank 1", "A pass rank 2", "B pass, A rank 1, B rank 1",
+                         "B pass, A rank 1, B rank 2", "B pass, A rank 2, B rank 1",
+                         "B pass, A rank 2, B rank 2"};
+    int kind_slots [6];
+    int kind_x10 [6];
+    int kind_layer1 [6];
+    int wrong_slots = 0;
+    for (int index = 0; index < slot_count; index++) begin
+      logic [63:0] control;
+      logic [6:0]  defined;
+      int          kind;
+      int          expected_x;
+      int          expected_y;
+      logic        wrong;
+      control = vectors[index * WORDS];
+      defined = defined_entries(control);
+      kind = control[39] ? 2 + 2 * int'(control[20]) + int'(control[31]) : int'(control[31]);
+      expected_x = 2 * (int'(defined[6]) + int'(defined[4]) + int'(defined[3]) + int'(defined[2]));
+      expected_y = 2 * (int'(defined[5]) + int'(defined[1]) + int'(defined[0]));
+      wrong = operand_loads[index][0] != expected_x || operand_loads[index][1] != expected_y;
+      for (int entry = 0; entry < 7; entry++) begin
+        wrong |= entry_clocks[index][entry] != int'(defined[entry]);
+      end
+      kind_slots[kind]++;
+      kind_x10[kind] += entry_clocks[index][4];
+      kind_layer1[kind] += operand_loads[index][1];
+      if (wrong) begin
+        if (wrong_slots < 4) begin
+          $display("ERROR slot %0d (entries %b): entry clocks %0d %0d %0d %0d %0d %0d %0d, loads %0d %0d, expected %0d %0d",
+                   index, defined, entry_clocks[index][6], entry_clocks[index][5], entry_clocks[index][4],
+                   entry_clocks[index][3], entry_clocks[index][2], entry_clocks[index][1], entry_clocks[index][0],
+                   operand_loads[index][0], operand_loads[index][1], expected_x, expected_y);
+        end
+        wrong_slots++;
+        errors++;
+      end
+    end
+    if (wrong_slots != 0) begin
+      $display("ERROR: %0d slots with wrong entry clocks or operand loads", wrong_slots);
+    end
+    if (stray_clocks != 0) begin
+      $display("ERROR: %0d entry clocks or operand loads before the first slot", stray_clocks);
+      errors++;
+    end
+    for (int kind = 0; kind < 6; kind++) begin
+      $display("%s: %0d slots, %0d x10 clocks, %0d layer-1 operand loads of pair Y", kinds[kind], kind_slots[kind],
+               kind_x10[kind], kind_layer1[kind]);
+      if (kind_slots[kind] == 0) begin
+        $display("ERROR: no slot of this kind in the vectors");
+        errors++;
+      end
+    end
+  endtask
+
   task automatic wait_idle();
     @(negedge clk);
     while (!idle || expected_index.size() != 0) begin
@@ -171,6 +266,7 @@ module csi_gram_tb;
       search_noise <= vectors[index * WORDS + 1][23:0];
       proj_valid <= 1'b1;
       proj_slot <= control[39:0];
+      slots_in = index + 1;
       for (int word = 0; word < 4; word++) begin
         proj_g[64 * word +: 64] <= vectors[index * WORDS + 2 + word];
       end
@@ -196,6 +292,7 @@ module csi_gram_tb;
         errors++;
       end
     end
+    check_activity();
     if (errors != 0 || outputs != slot_count) begin
       $fatal(1, "csi_gram_tb FAIL: %0d errors, %0d of %0d slots out", errors, outputs, slot_count);
     end

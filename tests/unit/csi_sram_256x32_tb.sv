@@ -86,6 +86,7 @@ module csi_sram_256x32_tb;
 
   initial begin
     logic [31:0] held;
+    logic [63:0] wide_held;
     logic [31:0] old_word;
     int edges_before;
 
@@ -131,6 +132,21 @@ module csi_sram_256x32_tb;
     idle_cycle();
     idle_cycle();
     check("read register held", {32'd0, narrow_read_data}, {32'd0, held});
+
+    // the same in the wide wrapper; the second write leaves the inverted word at the macro output,
+    // so a read register clocked without a read loses its word
+    wide_held = wide_read_data;
+    idle_cycle();
+    idle_cycle();
+    wide_access(1'b1, 7'd5, ~wide_held);
+    wide_access(1'b1, 7'd5, wide_expected[5]);
+    idle_cycle();
+    idle_cycle();
+    check("wide read register held", wide_read_data, wide_held);
+    wide_access(1'b0, 7'd5, 64'd0);
+    idle_cycle();
+    idle_cycle();
+    check("wide read register on the next read", wide_read_data, wide_expected[5]);
 
     // a whole word is written, with no mask
     narrow_access(1'b1, 8'd5, 32'hffff_0000);

@@ -119,6 +119,70 @@ module csi_tri_update_tb;
     end
   end
 
+  // reciprocal square roots per slot
+  // One is issued for each column whose reciprocal a later column uses (A0 and A1 of an A pass, B0 of
+  // a rank-2 B pass) and none for the last column of B.
+  int rsqrt_issues [MAX_SLOTS];
+  int slots_in = 0;
+  int slot_cycle = 0;
+  int rsqrt_expected [2][2];
+  int rsqrt_counted [2][2];
+  int rsqrt_slots [2][2];
+
+  always @(posedge clk) begin
+    if (dut.u_rsqrt.in_valid) begin
+      if (slots_in == 0 || cycle - slot_cycle > 15) begin
+        $display("ERROR cycle %0d: reciprocal square root issued outside a slot", cycle);
+        errors++;
+      end else begin
+        rsqrt_issues[slots_in - 1]++;
+      end
+    end
+    if (gram_valid) begin
+      slots_in <= slots_in + 1;
+      slot_cycle <= cycle;
+    end
+  end
+
+  task automatic check_rsqrt_issues();
+    int wrong_slots = 0;
+    for (int index = 0; index < slot_count; index++) begin
+      logic [63:0] control;
+      logic        pass_b;
+      logic        rank2;
+      int          expected;
+      control = vectors[index * WORDS];
+      pass_b = control[39];
+      rank2 = control[31];
+      expected = pass_b ? int'(rank2) : 1 + int'(rank2);
+      rsqrt_expected[pass_b][rank2] += expected;
+      rsqrt_counted[pass_b][rank2] += rsqrt_issues[index];
+      rsqrt_slots[pass_b][rank2]++;
+      if (rsqrt_issues[index] != expected) begin
+        if (wrong_slots < 4) begin
+          $display("ERROR slot %0d (pass_b %0d, rank2 %0d): %0d reciprocal square roots, expected %0d", index,
+                   pass_b, rank2, rsqrt_issues[index], expected);
+        end
+        wrong_slots++;
+        errors++;
+      end
+    end
+    if (wrong_slots != 0) begin
+      $display("ERROR: %0d slots with a wrong number of reciprocal square roots", wrong_slots);
+    end
+    for (int pass_b = 0; pass_b < 2; pass_b++) begin
+      for (int rank2 = 0; rank2 < 2; rank2++) begin
+        $display("%s pass rank %0d: %0d slots, %0d reciprocal square roots, expected %0d", pass_b ? "B" : "A",
+                 rank2 + 1, rsqrt_slots[pass_b][rank2], rsqrt_counted[pass_b][rank2],
+                 rsqrt_expected[pass_b][rank2]);
+        if (rsqrt_slots[pass_b][rank2] == 0) begin
+          $display("ERROR: no slot of this kind in the vectors");
+          errors++;
+        end
+      end
+    end
+  endtask
+
   task automatic wait_idle();
     @(negedge clk);
     while (!idle || expected_index.size() != 0) begin
@@ -181,6 +245,7 @@ module csi_tri_update_tb;
         errors++;
       end
     end
+    check_rsqrt_issues();
     if (errors != 0 || outputs != slot_count) begin
       $fatal(1, "csi_tri_update_tb FAIL: %0d errors, %0d of %0d slots out", errors, outputs, slot_count);
     end
