@@ -145,35 +145,27 @@ module csi_gram_tb;
   int slots_in = 0;
   int stray_clocks = 0;
 
-  task automatic count_entry_clock(input int entry);
+  task automatic count_clock(input bit operand, input int index);
     if (!core_rst) begin
       if (slots_in == 0) begin
         stray_clocks++;
+      end else if (operand) begin
+        operand_loads[slots_in - 1][index]++;
       end else begin
-        entry_clocks[slots_in - 1][entry]++;
+        entry_clocks[slots_in - 1][index]++;
       end
     end
   endtask
 
-  task automatic count_operand_load(input int pair);
-    if (!core_rst) begin
-      if (slots_in == 0) begin
-        stray_clocks++;
-      end else begin
-        operand_loads[slots_in - 1][pair]++;
-      end
-    end
-  endtask
-
-  always @(posedge dut.d0_clk) count_entry_clock(6);
-  always @(posedge dut.d1_clk) count_entry_clock(5);
-  always @(posedge dut.x10_clk) count_entry_clock(4);
-  always @(posedge dut.c00_clk) count_entry_clock(3);
-  always @(posedge dut.c01_clk) count_entry_clock(2);
-  always @(posedge dut.c10_clk) count_entry_clock(1);
-  always @(posedge dut.c11_clk) count_entry_clock(0);
-  always @(posedge dut.g_pair[0].operand_clk) count_operand_load(0);
-  always @(posedge dut.g_pair[1].operand_clk) count_operand_load(1);
+  always @(posedge dut.d0_clk) count_clock(1'b0, 6);
+  always @(posedge dut.d1_clk) count_clock(1'b0, 5);
+  always @(posedge dut.x10_clk) count_clock(1'b0, 4);
+  always @(posedge dut.c00_clk) count_clock(1'b0, 3);
+  always @(posedge dut.c01_clk) count_clock(1'b0, 2);
+  always @(posedge dut.c10_clk) count_clock(1'b0, 1);
+  always @(posedge dut.c11_clk) count_clock(1'b0, 0);
+  always @(posedge dut.g_pair[0].operand_clk) count_clock(1'b1, 0);
+  always @(posedge dut.g_pair[1].operand_clk) count_clock(1'b1, 1);
 
   task automatic check_activity();
     string kinds [6] = '{"A pass rank 1", "A pass rank 2", "B pass, A rank 1, B rank 1",
