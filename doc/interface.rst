@@ -207,9 +207,9 @@ AXI4-Lite handshakes
 
 The slave takes one transaction at a time. A write needs both AWVALID and
 WVALID. When they are sampled high at edge k, AWREADY and WREADY are high for
-the one cycle after edge k+1, the write is taken at edge k+2 and BVALID rises
-in the next cycle. A read is taken the same way with ARREADY, and RVALID
-follows.
+the one cycle after edge k+1, and the write is taken at edge k+2. BVALID
+rises at that edge, so it is high in the cycle after edge k+2. A read is
+taken the same way with ARREADY, and RVALID follows.
 When a read and a write are both pending, the read is taken first. BRESP and
 RRESP are always OKAY.
 

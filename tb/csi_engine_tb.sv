@@ -124,6 +124,7 @@ module csi_engine_tb;
   int source_pushed = 0;
   int source_accepted = 0;
   int last_start_sequence = -1;
+  longint start_taken_cycle = -1;
   int pairs_completed = 0;
   longint completion_check_cycle = -1;
   int completion_pair = 0;
@@ -154,6 +155,8 @@ module csi_engine_tb;
   bit expect_chan_ready_low = 1'b0;
   bit config_committed = 1'b0;
   logic [31:0] committed_config [0:4];
+  longint bvalid_rise_cycle = -1;
+  bit bvalid_sampled = 1'b0;
   longint watchdog_cycles = 400000;
 
   // case files
@@ -220,6 +223,7 @@ module csi_engine_tb;
       source_accepted++;
       if (item.beat[98]) begin
         $display("pair %0d start taken at cycle %0d", item.pair, cycle);
+        start_taken_cycle = cycle;
       end
       if (item.pair_end) begin
         $display("pair %0d complete at cycle %0d", item.pair, cycle);
@@ -411,16 +415,28 @@ module csi_engine_tb;
     axil_prev_r_done = (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1);
   end
 
+  // clk edge at which BVALID last rose, numbered as the source numbers its beats
+  always @(posedge clk) begin
+    if (s_axil_bvalid === 1'b1 && !bvalid_sampled) begin
+      bvalid_rise_cycle = cycle - 1;
+    end
+    bvalid_sampled = (s_axil_bvalid === 1'b1);
+  end
+
   // register access
-  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
-    int waited;
-    @(negedge clk);
+  task automatic present_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe);
     s_axil_awaddr = address;
     s_axil_awvalid = 1'b1;
     s_axil_wdata = data;
     s_axil_wstrb = strobe;
     s_axil_wvalid = 1'b1;
     s_axil_bready = 1'b1;
+  endtask
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    int waited;
+    @(negedge clk);
+    present_write(address, data, strobe);
     waited = 0;
     do begin
       @(posedge axil_clk);
@@ -612,6 +628,15 @@ module csi_engine_tb;
       end
     end
     return best;
+  endfunction
+
+  function automatic int pair_with_other_ports(input int avoid);
+    for (int p = 0; p < pair_total; p++) begin
+      if (pair_memory[8 * p + 1][0] != pair_memory[8 * avoid + 1][0] || pair_memory[8 * p + 3][0] != pair_memory[8 * avoid + 3][0]) begin
+        return p;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic int other_searched_pair(input int avoid);
@@ -815,14 +840,15 @@ module csi_engine_tb;
     write_register(ADDR_P1_BEAMS, pair_memory[8 * p + 4]);
     @(negedge clk);
     expect_chan_ready_low = 1'b0;
+
+    // the commit takes effect where BVALID rises, before the write returns, so every pair start
+    // queued after this task takes the new configuration and no wait is needed
     write_register(ADDR_COMMIT, 32'h1);
     $display("configuration of pair %0d committed at cycle %0d", p, cycle);
     for (int i = 0; i < 5; i++) begin
       committed_config[i] = pair_memory[8 * p + i];
     end
     config_committed = 1'b1;
-    // the interface gives no latency from the commit to the ingest, so a margin is left
-    wait_cycles(16);
   endtask
 
   // a commit is taken at the next pair start, so the previous pair start must have been taken first
@@ -903,6 +929,66 @@ module csi_engine_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // COMMIT of staged's configuration written beside the pair start of p, which is taken offset clk
+  // edges after the edge where the write's BVALID rises
+  task automatic commit_at_pair_start(input int staged, input int p, input int offset);
+    logic [31:0] discards;
+    int waited;
+    int target;
+    string what;
+    what = $sformatf("pair %0d with its start taken %0d clk edges after the COMMIT write's BVALID rose", p, offset);
+    write_register(ADDR_STATUS, 32'h2);
+    read_register(ADDR_DISCARD_COUNT, discards);
+    write_register(ADDR_NOISE_VAR, pair_memory[8 * staged]);
+    write_register(ADDR_P0_CFG, pair_memory[8 * staged + 1]);
+    write_register(ADDR_P0_BEAMS, pair_memory[8 * staged + 2]);
+    write_register(ADDR_P1_CFG, pair_memory[8 * staged + 3]);
+    write_register(ADDR_P1_BEAMS, pair_memory[8 * staged + 4]);
+    expect_report(p);
+    target = reports_done + expected_reports.size();
+
+    @(negedge clk);
+    if (s_chan_tready !== 1'b1 || source_queue.size() != 0) begin
+      fail($sformatf("%s: ingest not idle with s_chan_tready high before the commit", what));
+    end
+    bvalid_rise_cycle = -1;
+    present_write(ADDR_COMMIT, 32'h1, 4'hF);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2 * AXIL_WAIT_MAX) begin
+        fail("COMMIT write beside a pair start not taken");
+      end
+    end while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1));
+
+    // ready is first seen two clk edges before the edge that takes the write and raises BVALID, and
+    // a beat queued at that falling edge is presented at the next clk edge and taken at the one after
+    repeat (offset) @(negedge clk);
+    for (int k = 0; k < pair_field(p, 6) - 1; k++) begin
+      push_beat(pair_beat(p, k), p, 1'b0);
+    end
+    @(posedge axil_clk);
+    @(negedge clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      committed_config[i] = pair_memory[8 * staged + i];
+    end
+    wait_accepted(source_pushed, 20000, what);
+    if (bvalid_rise_cycle < 0 || start_taken_cycle - bvalid_rise_cycle != offset) begin
+      fail($sformatf("%s: the bench took the pair start at edge %0d and BVALID rose at edge %0d", what, start_taken_cycle, bvalid_rise_cycle));
+    end
+    $display("COMMIT BVALID rose at edge %0d, pair %0d start taken at edge %0d", bvalid_rise_cycle, p, start_taken_cycle);
+
+    // every beat but the last is in, so a pair framed with the wrong port counts is already discarded
+    wait_cycles(20);
+    check_discards(int'(discards), int'(discards), what);
+    expect_register(ADDR_STATUS, 32'h0000_0002, 32'h0000_0000, {"STATUS.CHAN_ERROR after the ", what});
+    push_range(p, pair_field(p, 6) - 1, 1, 1'b1);
+    wait_reports(target);
   endtask
 
   // runs
@@ -1223,6 +1309,7 @@ module csi_engine_tb;
     logic [31:0] data;
     int a;
     int b;
+    int x;
     int first_length;
     int discards;
     int discards_high;
@@ -1365,6 +1452,17 @@ module csi_engine_tb;
     write_register(ADDR_CTRL, 32'h1);
     wait_reports(base + 4);
     check_counts(4, 1);
+
+    // a commit takes effect at the edge where its BVALID rises: a pair start taken at that edge
+    // keeps the previous port counts and one taken at the next clk edge gets the new ones
+    x = pair_with_other_ports(a);
+    if (x < 0) begin
+      fail("case short has no two pairs with different port counts");
+    end
+    configure_pair(x);
+    commit_at_pair_start(a, x, 0);
+    commit_at_pair_start(x, x, 1);
+    check_counts(6, 1);
   endtask
 
   task automatic run_regs();
