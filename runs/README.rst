@@ -11,8 +11,19 @@ Runs
    place2  RTL of 05:44     detail place    +8.6      0         -12.7       n/a       n/a  17,170      44,148
    route1  RTL of 06:33     sign-off        +26.9     0         +6.6        0         0    17,426      51,906
    route2  commit ad312f6   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
+   route3  commit d5493be   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
    ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
 figure with extracted parasitics. Hold is the worst corner (FF). See
-``route2.rst`` for the run that decided sign-off.
+``route2.rst`` for the run that decided sign-off, and ``route3.rst`` for its
+clean rebuild, which repeated every figure. Records of place1, place2 and
+route1 beyond this table were not kept; route1 is compared in ``route2.rst``.
+
+RTL freeze
+==========
+
+The RTL was frozen with route3, as it stands in commit 5b0843c. The frozen
+outline is die 165.888 x 112.320 um and core 161.568 x 108.000 um (die area
+18,632.5 um2), with a starting utilization of 54.03%. Later RTL changes name
+their reason from a report, a review or a failing test.

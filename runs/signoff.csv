@@ -1,10 +1,10 @@
 name,figure,value
-csi_engine,bench_cycles,265304
-csi_engine,bench_idle_end_ns,18289.7
-csi_engine,bench_idle_start_ns,209.728
+csi_engine,bench_cycles,265288
+csi_engine,bench_idle_end_ns,18275.3
+csi_engine,bench_idle_start_ns,195.264
 csi_engine,bench_partial_subband_hypothesis_cycles,16.6055
-csi_engine,bench_search_end_ns,239799
-csi_engine,bench_search_start_ns,577.204
+csi_engine,bench_search_end_ns,239785
+csi_engine,bench_search_start_ns,562.74
 csi_engine,bench_subband_hypothesis_cycles,16.1515
 csi_engine,cell_area_um2,7503.49
 csi_engine,core_area_um2,17449.3
@@ -13,7 +13,7 @@ csi_engine,excepted_endpoints,0
 csi_engine,exceptions,2
 csi_engine,hold_slack_ns,0.004584
 csi_engine,period_ns,0.90422
-csi_engine,power_mw,33.9306
+csi_engine,power_mw,33.9317
 csi_engine,setup_slack_ns,0.021107
 csi_engine,synth_cells,43146
 csi_engine,timed_endpoints,29240
