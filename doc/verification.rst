@@ -171,7 +171,9 @@ a ``clk`` skew of 33.0 ps (slow) and 19.5 ps (fast), and passed scan shift and
 reset from X. On the placed layout before the clock tree, the clock-tree check
 failed as it must: neither clock had a tree, and the ``clk`` skew was 767.5
 ps. ``make own-checks`` took 19 minutes with four threads, most of it in
-``own-power``.
+``own-power``. The same layout, rebuilt from a clean checkout as run route3,
+gave every figure of the table again, also after the bench's commit wait was
+removed, in 10 minutes with four threads.
 
 Each check was seen to fail once on a bad input, made by editing a copy in
 ``build/own/bad``, and to pass again on the real one.
