@@ -21,3 +21,6 @@ check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(THREADS) $(4)
 
 # netlist simulation in four states, with the kit's cell models and no specify paths: TOP, FILES, plusargs
 simulate_netlist = poppy sim -nospecify --top $(1) --seed $(SEED) $(2) $(3)
+
+# hand-off views of the routed block, one corner a session: settings come from the environment
+write_view = laypnr -threads $(THREADS) -exit flow/views.tcl
