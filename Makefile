@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route image equivalence equivalence-synth early bench sim model unit layout-check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff clean FORCE
 
 all: synth
 
@@ -100,6 +100,29 @@ route: $(FLOW_WORK)/route.ready
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	$(call export_layout,$<,$@,$(FLOW_RESULTS)/6_final.v)
+
+# hand-off views: the abstract and a timing view for each corner, each corner in a session of its own,
+# from the functional constraints without input drivers
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_LIB_LISTS := SS=WC_NLDM_LIB_FILES TT=TC_NLDM_LIB_FILES FF=BC_NLDM_LIB_FILES
+view_libs = $$($(ORFS) print-$(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_LIB_LISTS))) print-MACRO_LIBS | sed 's/^[A-Z_]*: //')
+
+views: route
+	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib)
+
+$(VIEWS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/csi_engine_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views.sdc flow/views.tcl
+	VIEW_LIBS="$(call view_libs,$*)" VIEW_ODB=$< VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/views.sdc \
+		VIEW_CORNER=$* VIEW_LIB=$@ $(if $(filter TT,$*),VIEW_LEF=$(VIEWS)/csi_engine.lef) \
+		$(write_view) > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	sed -i '1{/generated-by/d}' $@ $(if $(filter TT,$*),$(VIEWS)/csi_engine.lef)
+
+# the abstract comes with the typical view
+$(VIEWS)/csi_engine.lef: $(VIEWS)/csi_engine_TT.lib ;
 
 # a small picture of the routed layout for the records
 LAYOUT_IMAGE := runs/layout.png
@@ -167,11 +190,12 @@ ci:
 	$(MAKE) --no-print-directory layout-check
 
 signoff: route
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
 	signoff run $(CONFIG)
 
 clean:
-	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff
+	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS)
 
 # own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
 OWN := build/own

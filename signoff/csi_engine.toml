@@ -13,6 +13,15 @@ synth = "$netlist"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# hand-off views, committed for chip integration and rebuilt by make views
+[[rebuilt]]
+committed = "views/csi_engine.lef"
+built = "build/views/csi_engine.lef"
+
+[[rebuilt]]
+committed = "views/csi_engine_*.lib"
+built = "build/views/csi_engine_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
