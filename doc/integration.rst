@@ -16,7 +16,7 @@ Outline and pins
    ===================  =========================================================
    item                 value
    ===================  =========================================================
-   die                  DIE_WIDTH x DIE_HEIGHT um, core inset by 2.16 um
+   die                  165.888 x 112.320 um, core inset by 2.16 um
    signal pins          M4 on the west and east edges, M5 on the north and south
    keep-out             25 x 25 um in the northeast corner, no cells and M1 to M4
                         blocked, for the chip's process and temperature monitor
@@ -28,6 +28,35 @@ The channel stream enters on the west edge, the report stream leaves on the
 east edge, and the AXI4-Lite port, both clocks and both resets sit on the
 south edge. ``clk`` is at the middle of the south edge. The scan ports sit on
 the north edge, west of the keep-out.
+
+Views
+=====
+
+The views for the chip stand in ``views/`` and are rebuilt from the routed
+layout by ``make views``. The sign-off run checks that the committed views
+equal the rebuilt ones.
+
+.. table:: Views
+
+   ========================  ================================================================
+   file                      content
+   ========================  ================================================================
+   ``csi_engine.lef``        abstract: outline, signal pins, M9 supply pins, and every layer
+                             in use blocked over the die
+   ``csi_engine_SS.lib``     timing view at the slow corner (0.63 V, 100 C)
+   ``csi_engine_TT.lib``     timing view at the typical corner (0.70 V, 25 C)
+   ``csi_engine_FF.lib``     timing view at the fast corner (0.77 V, 0 C)
+   ========================  ================================================================
+
+Each timing view is written in a session with its corner alone, because with
+several corners loaded the fast view takes the slow clock-to-output delays.
+The views come from the functional constraints and the routed parasitics,
+with the clock trees propagated, so their arcs include the insertion delay
+below. The constraints' input drivers are left out, because the chip supplies
+its own; with them, every arc would carry the delay of the assumed driver.
+The views describe the functional mode only, with ``scan_en`` at 0. The GDS,
+the routed netlist and the parasitics are build products of ``make route``
+and are not committed.
 
 Clocks
 ======
@@ -44,14 +73,14 @@ registers that exchange data between the domains. The tree of ``axil_clk``,
 which has about 200 registers against some 6,400 on ``clk``, gets buffers at
 its root for that, so both pins see about the same insertion delay.
 
-.. table:: Insertion delay from the clock pins to the registers
+.. table:: Insertion delay from the clock pins to the registers, run route3
 
-   =========  ==============  ==============  ======================
-   clock      slow corner     fast corner     run
-   =========  ==============  ==============  ======================
-   clk        CLK_SLOW        CLK_FAST        RUN
-   axil_clk   AXIL_SLOW       AXIL_FAST       RUN
-   =========  ==============  ==============  ======================
+   =========  ==========================  ==========================
+   clock      slow corner (ps)            fast corner (ps)
+   =========  ==========================  ==========================
+   clk        268.9 to 307.2, mean 293.6  148.2 to 172.1, mean 164.1
+   axil_clk   287.8 to 292.8, mean 290.4  161.8 to 166.6, mean 163.3
+   =========  ==========================  ==========================
 
 Port budgets in the constraints count from the mean clock arrival at the
 registers, so the chip sees the channel stream, the report stream and the
@@ -100,6 +129,6 @@ Each bump is taken to feed its strap over a 16 um pad.
    VSS   29.16, 72.36, 115.56, 158.76       31.16, 81.16
    ====  =================================  ============
 
-The block's own drop at these bumps is given in ``runs/README.rst``. The
+The block's own static drop at these bumps is 2.30% of VDD (run route3). The
 chip's drop from its supply to the bumps adds to it, so the chip budget for
-that drop is the specification's 3% less the block's share.
+that drop is the specification's 3% less the block's share, 0.70%.
