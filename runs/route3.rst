@@ -47,3 +47,7 @@ of 54.03% after the scan swap, with taps (``make layout-check``).
 
 Not checked here: antenna rules (ASAP7 has none), and capture through the
 scan chains.
+
+With the hand-off views added (commit 9504493), a whole run without
+``--record`` passed 30 checks, rebuilt and record among them; frozen,
+antenna, levels and faults had nothing to judge.
