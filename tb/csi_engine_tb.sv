@@ -1495,6 +1495,8 @@ module csi_engine_tb;
     // a commit with byte 0 not strobed does nothing
     axil_write(ADDR_COMMIT, 32'hFFFF_FFFF, 4'b1110);
     expect_register(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0, "COMMIT after a write without byte 0");
+    write_register(ADDR_COMMIT, 32'hFFFF_FFFE);
+    expect_register(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0, "COMMIT after a write of 0 to bit 0");
     wait_cycles(100);
 
     // read and write of every read-write register
