@@ -224,9 +224,11 @@ each in a few seconds.
                     that forms the entry and never otherwise, and   registers and of the two operand
                     each multiplier pair loads operands only in     registers, counted per slot
                     the two cycles of each entry that it forms
+   ``sequencer``    a search starts only when a pair waits with     ``search_start``, counted before
+                    ENABLE set, also right after a core reset       and after a core reset
    ===============  ==============================================  ====================================
 
-On the RTL all four benches pass. The ``tri_update`` bench counts 224, 576, 0
+On the RTL all five benches pass. The ``tri_update`` bench counts 224, 576, 0
 and 864 reciprocal square roots in its 224 A-pass slots at rank 1, 288 at
 rank 2, 768 B-pass slots at rank 1 and 864 at rank 2. The ``gram`` bench
 counts one x10 clock in each of its 1,024 rank-2 slots, and no layer-1
@@ -255,7 +257,14 @@ original, and to pass again on the real file.
    ``gram``         ``csi_gram`` with the pair-Y load of B-pass     1,056 slots wrong, two layer-1
                     cycles 3 and 5 stuck at 1                       operand loads in every B-pass slot
                                                                     at rank 1, FAIL
+   ``sequencer``    ``csi_sequencer`` with ``start_q`` reset to 1   a second ``search_start`` right
+                                                                    after a core reset, FAIL
    ===============  ==============================================  ====================================
+
+A second draw of mutants (``--seed 2``) left two survivors. A write of 0 to
+COMMIT bit 0 that committed anyway is now caught by the bench's regs run, and
+a search start raised by the sequencer's core reset by the sequencer unit
+bench, which counts the starts around a core reset.
 
 Not covered
 ===========

@@ -375,7 +375,7 @@ module csi_sequencer_tb;
     pair_ready = 1'b0;
     core_rst = 1'b0;
     repeat (30) @(negedge clk);
-    if (tokens != 40 || loads != 0) begin
+    if (tokens != 40 || loads != 0 || starts != 1) begin
       fail("activity after core reset");
     end
     free_cycle = cycle;
