@@ -219,7 +219,9 @@ each in a few seconds.
    ``tri_update``   one reciprocal square root in a slot for each   ``u_rsqrt.in_valid``, counted per
                     column whose reciprocal a later column uses     slot
                     (A pass 1 at rank 1 and 2 at rank 2, B pass
-                    none at rank 1 and 1 at rank 2)
+                    none at rank 1 and 1 at rank 2), and in a B
+                    pass one read of A-factor word 0, and one of    ``fac_chip_enable`` without
+                    word 1 when A is at rank 2                      ``fac_write_enable``, per slot
    ``gram``         each entry register is clocked once in a slot   gated clocks of the seven entry
                     that forms the entry and never otherwise, and   registers and of the two operand
                     each multiplier pair loads operands only in     registers, counted per slot
@@ -259,12 +261,20 @@ original, and to pass again on the real file.
                                                                     at rank 1, FAIL
    ``sequencer``    ``csi_sequencer`` with ``start_q`` reset to 1   a second ``search_start`` right
                                                                     after a core reset, FAIL
+   ``tri_update``   ``csi_tri_update`` with ``read_word1`` stuck    A-factor read in every cycle, before
+                    at 1 in the factor request                      the first slot too, FAIL
    ===============  ==============================================  ====================================
 
 A second draw of mutants (``--seed 2``) left two survivors. A write of 0 to
 COMMIT bit 0 that committed anyway is now caught by the bench's regs run, and
 a search start raised by the sequencer's core reset by the sequencer unit
-bench, which counts the starts around a core reset.
+bench, which counts the starts around a core reset. A third draw
+(``--seed 3``) left five. The ``gram`` bench catches three of them (the x10
+entry clocked in every slot cycle, and a layer-1 operand load of B-pass
+cycle 4 at rank 1), and the ``tri_update`` bench, which now counts the
+A-factor reads, catches a fourth. The fifth lets the sequencer finish in the
+cycle of the pair release rather than after it, which loads the report one
+cycle earlier and breaks no stated rule, so it has no test.
 
 Not covered
 ===========

@@ -123,6 +123,7 @@ module csi_tri_update_tb;
   // One is issued for each column whose reciprocal a later column uses (A0 and A1 of an A pass, B0 of
   // a rank-2 B pass) and none for the last column of B.
   int rsqrt_issues [MAX_SLOTS];
+  int factor_reads [MAX_SLOTS];
   int slots_in = 0;
   int slot_cycle = 0;
   int rsqrt_expected [2][2];
@@ -136,6 +137,15 @@ module csi_tri_update_tb;
         errors++;
       end else begin
         rsqrt_issues[slots_in - 1]++;
+      end
+    end
+    // word 0 is read in the cycle that takes the slot
+    if (fac_chip_enable && !fac_write_enable) begin
+      if (slots_in == 0 && !gram_valid) begin
+        $display("ERROR cycle %0d: A-factor read before the first slot", cycle);
+        errors++;
+      end else begin
+        factor_reads[gram_valid ? slots_in : slots_in - 1]++;
       end
     end
     if (gram_valid) begin
@@ -158,6 +168,15 @@ module csi_tri_update_tb;
       rsqrt_expected[pass_b][rank2] += expected;
       rsqrt_counted[pass_b][rank2] += rsqrt_issues[index];
       rsqrt_slots[pass_b][rank2]++;
+      // a B pass reads word 0 of A's factor, and word 1 when A is at rank 2; an A pass only writes
+      if (factor_reads[index] != (pass_b ? 1 + int'(control[20]) : 0)) begin
+        if (wrong_slots < 4) begin
+          $display("ERROR slot %0d (pass_b %0d, A rank2 %0d): %0d A-factor reads", index, pass_b, control[20],
+                   factor_reads[index]);
+        end
+        wrong_slots++;
+        errors++;
+      end
       if (rsqrt_issues[index] != expected) begin
         if (wrong_slots < 4) begin
           $display("ERROR slot %0d (pass_b %0d, rank2 %0d): %0d reciprocal square roots, expected %0d", index,
@@ -168,7 +187,7 @@ module csi_tri_update_tb;
       end
     end
     if (wrong_slots != 0) begin
-      $display("ERROR: %0d slots with a wrong number of reciprocal square roots", wrong_slots);
+      $display("ERROR: %0d slots with a wrong number of reciprocal square roots or A-factor reads", wrong_slots);
     end
     for (int pass_b = 0; pass_b < 2; pass_b++) begin
       for (int rank2 = 0; rank2 < 2; rank2++) begin
