@@ -50,4 +50,6 @@ scan chains.
 
 With the hand-off views added (commit 9504493), a whole run without
 ``--record`` passed 30 checks, rebuilt and record among them; frozen,
-antenna, levels and faults had nothing to judge.
+antenna, levels and faults had nothing to judge. The same run at commit
+8c1d502, after the bench and unit checks from the second and third mutant
+draws, gave the same verdict in 15 minutes with eight cores.
