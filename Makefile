@@ -21,7 +21,7 @@ FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_INPUTS := $(FLOW_CONFIG) $(addprefix flow/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
 	place.tcl checks.tcl) constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := flow/cts.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl constraints/func.sdc
-ROUTE_INPUTS := flow/route.mk flow/layer_rc.tcl
+ROUTE_INPUTS := flow/route.mk flow/layer_rc.tcl flow/vt_recovery.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc

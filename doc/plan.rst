@@ -487,6 +487,16 @@ the supply pins on M9. Each macro's M4 supply pins are crossed by M5 straps.
 
 Flip-flops and clock buffers are LVT. Logic maps to LVT and RVT, with SLVT
 only where a path needs it, aiming at 25% of cells against the limit of 32%.
+Once the block is routed, a leakage recovery step moves logic cells and
+flip-flops to the next higher threshold voltage (SLVT to LVT, LVT to RVT)
+wherever every path through the cell keeps 40 ps of setup slack on the
+extracted wires. Each step cuts a cell's leakage about tenfold. Paths under
+the margin keep their cells, so the worst slack stays where routing left it.
+The margin is about 4% of the period and holds the small changes of load and
+slew that a swap brings to the paths beside it. Where a path still falls below
+the starting worst setup or hold slack, the swapped cells that share a net with
+it are taken back. Clock buffers and
+clock gates keep their cells, so that the trees stay balanced.
 The clock root is the clk pin at the middle of the south edge, and the SRAM
 clock pins hang on the register tree through their wrappers' gates.
 

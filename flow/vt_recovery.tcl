@@ -1,0 +1,190 @@
+# Leakage recovery on the routed block, ahead of fill. A cell moves to the next higher threshold voltage
+# where the worst path through it keeps the margin. The cells of each voltage share one footprint and
+# pin layout, so the wires stay as they are.
+set block [ord::get_db_block]
+set margin $::env(VT_RECOVERY_MARGIN)
+set report [open $::env(REPORTS_DIR)/5_vt_recovery.rpt w]
+
+# extracted parasitics of the routed wires
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+proc vt_of {master} {
+    regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt
+    return $vt
+}
+
+proc vt_counts {block} {
+    set counts [dict create SL 0 L 0 R 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    return $counts
+}
+
+proc worst_slack {kind} {
+    set worst 1e30
+    foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
+proc worst_slacks {} {
+    list [worst_slack max] [worst_slack min]
+}
+
+# standard-cell leakage at the slow corner in uW
+proc leakage {} {
+    with_output_to_variable text { report_power -corner slow }
+    set total 0.0
+    foreach group {Sequential Combinational Clock} {
+        regexp "\n$group +\\S+ +\\S+ +(\\S+)" $text -> watts
+        set total [expr {$total + $watts * 1e6}]
+    }
+    return $total
+}
+
+proc note {report text} {
+    puts $text
+    puts $report $text
+}
+
+# worst slack of an instance's signal pins: DIRECTION in, out or both, KIND max or min
+proc pin_slack {inst direction kind} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+        if {$direction eq "in" && ![$iterm isInputSignal]} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {min($worst, [get_property $pin slack_$kind])}]
+    }
+    return $worst
+}
+
+proc swap_vt {inst vt} {
+    set name [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] "_ASAP7_75t_$vt"]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$name] 0]
+}
+
+lassign [worst_slacks] setup_before hold_before
+set counts_before [vt_counts $block]
+set leakage_before [leakage]
+
+# The buffers and gates of the clock trees keep their cells, so that the trees stay balanced.
+set clock_cells [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set clock_cells [[$iterm getInst] getName] 1
+            }
+        }
+    }
+}
+
+# Registers are judged at both sides, setup at D and SI included; a slower clock-to-output only
+# adds to hold slack, but the setup time of the higher voltage may take some of it.
+set hold_floor [expr {min($hold_before, $margin / 4.0)}]
+proc keeps_margin {inst margin hold_floor} {
+    if {![[$inst getMaster] isSequential]} {
+        return [expr {[pin_slack $inst out max] >= $margin}]
+    }
+    expr {[pin_slack $inst both max] >= $margin && [pin_slack $inst in min] >= $hold_floor}
+}
+
+set swapped [dict create]
+foreach {from to registers} {SL L 0 L R 0 L R 1} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+        if {[vt_of $master] ne $from || [dict exists $clock_cells [$inst getName]]} continue
+        if {[$master isSequential] != $registers} continue
+        if {$registers && ![string match SDFH* [$master getName]]} continue
+        lappend candidates [list [pin_slack $inst both max] [$inst getName] $inst]
+    }
+    set kept 0
+    foreach candidate [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]] {
+        lassign $candidate slack name inst
+        if {$slack < $margin} break
+        swap_vt $inst $to
+        if {[keeps_margin $inst $margin $hold_floor]} {
+            dict set swapped [get_full_name [get_cells [$inst getName]]] [list $inst $from]
+            incr kept
+        } else {
+            swap_vt $inst $from
+        }
+    }
+    note $report [format "%-3s to %-2s %s: %5d of %5d candidates" $from $to \
+        [expr {$registers ? "registers" : "logic"}] $kept [llength $candidates]]
+}
+
+# A path can lose slack beside a swapped cell as well: a new load changes its driver's delay, and a
+# slower side input or clock leaf changes the slew that the path's cells see. Swapped cells that share
+# a net with a cell of such a path go back until the worst slack is that of the start, or the margin,
+# whichever is lower.
+proc neighbours_on_path {path_end swapped} {
+    set cells [list [[get_property $path_end endpoint_clock_pin] instance]]
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+            lappend cells [$pin instance]
+        }
+    }
+    set names [dict create]
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell] {
+            set net [$pin net]
+            if {$net eq "NULL"} continue
+            foreach other [get_pins -quiet -of_objects $net] {
+                set name [get_full_name [$other instance]]
+                if {[dict exists $swapped $name]} {
+                    dict set names $name 1
+                }
+            }
+        }
+    }
+    dict keys $names
+}
+
+set setup_floor [expr {min($setup_before, $margin)}]
+set restored 0
+for {set round 0} {$round < 20} {incr round} {
+    set failing {}
+    foreach {kind floor} [list max $setup_floor min $hold_floor] {
+        lappend failing {*}[find_timing_paths -path_delay $kind -slack_max [expr {$floor - 1e-3}] \
+            -group_path_count 200 -endpoint_path_count 1]
+    }
+    if {[llength $failing] == 0} break
+    set names {}
+    foreach path_end $failing {
+        lappend names {*}[neighbours_on_path $path_end $swapped]
+    }
+    if {[llength $names] == 0} break
+    foreach name [lsort -unique $names] {
+        swap_vt {*}[dict get $swapped $name]
+        dict unset swapped $name
+        incr restored
+    }
+}
+note $report "restored beside paths under the floor: $restored"
+
+lassign [worst_slacks] setup_after hold_after
+set counts_after [vt_counts $block]
+note $report [format "leakage at the slow corner %.0f -> %.0f uW" $leakage_before [leakage]]
+note $report [format "setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" $setup_before $setup_after $hold_before $hold_after]
+foreach vt {SL L R} {
+    note $report [format "%-2s cells %6d -> %6d" $vt [dict get $counts_before $vt] [dict get $counts_after $vt]]
+}
+close $report
+if {$setup_after < $setup_floor - 1e-3 || $hold_after < $hold_floor - 1e-3} {
+    utl::error FLW 960 "Leakage recovery left setup at $setup_after or hold at $hold_after ps."
+}
