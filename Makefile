@@ -108,8 +108,24 @@ VIEW_CORNERS := SS TT FF
 VIEW_LIB_LISTS := SS=WC_NLDM_LIB_FILES TT=TC_NLDM_LIB_FILES FF=BC_NLDM_LIB_FILES
 view_libs = $$($(ORFS) print-$(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_LIB_LISTS))) print-MACRO_LIBS | sed 's/^[A-Z_]*: //')
 
+HANDOFF := $(VIEWS)/csi_engine.gds $(VIEWS)/csi_engine.v $(VIEWS)/csi_engine.spef $(VIEWS)/csi_engine.def \
+	$(VIEWS)/csi_engine_func.sdc $(VIEWS)/csi_engine_shift.sdc
+
 views: route
-	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib)
+	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib) $(HANDOFF)
+
+# the layout, its netlist and parasitics, and the constraints of both modes, under the block's name
+$(VIEWS)/csi_engine.%: $(FLOW_RESULTS)/6_final.%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS)/csi_engine.v: $(FINAL_DEF)
+	@mkdir -p $(dir $@)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(VIEWS)/csi_engine_%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 $(VIEWS)/views.sdc: constraints/func.sdc
 	@mkdir -p $(dir $@)

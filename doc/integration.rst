@@ -54,9 +54,15 @@ The views come from the functional constraints and the routed parasitics,
 with the clock trees propagated, so their arcs include the insertion delay
 below. The constraints' input drivers are left out, because the chip supplies
 its own; with them, every arc would carry the delay of the assumed driver.
-The views describe the functional mode only, with ``scan_en`` at 0. The GDS,
-the routed netlist and the parasitics are build products of ``make route``
-and are not committed.
+The views describe the functional mode only, with ``scan_en`` at 0.
+
+``make views`` also gathers the rest of the hand-off in ``build/views``, under
+the block's name: the GDS, the DEF, the routed netlist, the parasitics
+extracted by the flow, and the constraints of both modes. These are build
+products and are not committed. The constraints count each port budget from
+the mean clock arrival at the registers behind the ports, which they take
+from the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), so a
+flat timing run at chip level needs that helper too.
 
 Clocks
 ======
