@@ -101,18 +101,19 @@ route: $(FLOW_WORK)/route.ready
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	$(call export_layout,$<,$@,$(FLOW_RESULTS)/6_final.v)
 
-# hand-off views: the abstract and a timing view for each corner, each corner in a session of its own,
-# from the functional constraints without input drivers
+# hand-off views: the abstract and a timing view for each mode and corner, each in a session of its own,
+# from the mode's constraints without input drivers
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
 VIEW_LIB_LISTS := SS=WC_NLDM_LIB_FILES TT=TC_NLDM_LIB_FILES FF=BC_NLDM_LIB_FILES
 view_libs = $$($(ORFS) print-$(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_LIB_LISTS))) print-MACRO_LIBS | sed 's/^[A-Z_]*: //')
+TIMING_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_shift_%.lib)
 
 HANDOFF := $(VIEWS)/csi_engine.gds $(VIEWS)/csi_engine.v $(VIEWS)/csi_engine.spef $(VIEWS)/csi_engine.def \
 	$(VIEWS)/csi_engine_func.sdc $(VIEWS)/csi_engine_shift.sdc
 
 views: route
-	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib) $(HANDOFF)
+	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(TIMING_VIEWS) $(HANDOFF)
 
 # the layout, its netlist and parasitics, and the constraints of both modes, under the block's name
 $(VIEWS)/csi_engine.%: $(FLOW_RESULTS)/6_final.%
@@ -127,17 +128,24 @@ $(VIEWS)/csi_engine_%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS)/views.sdc: constraints/func.sdc
+$(VIEWS)/views_func.sdc $(VIEWS)/views_shift.sdc: $(VIEWS)/views_%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/csi_engine_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views.sdc flow/views.tcl
-	VIEW_LIBS="$(call view_libs,$*)" VIEW_ODB=$< VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/views.sdc \
-		VIEW_CORNER=$* VIEW_LIB=$@ $(if $(filter TT,$*),VIEW_LEF=$(VIEWS)/csi_engine.lef) \
-		$(write_view) > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
-	sed -i '1{/generated-by/d}' $@ $(if $(filter TT,$*),$(VIEWS)/csi_engine.lef)
+# one timing view, with the abstract at the typical corner of the functional mode: MODE, CORNER
+write_timing_view = VIEW_LIBS="$(call view_libs,$(2))" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/views_$(1).sdc VIEW_LIB=$@ \
+	VIEW_LIBRARY=$(basename $(notdir $@)) $(if $(filter func_TT,$(1)_$(2)),VIEW_LEF=$(VIEWS)/csi_engine.lef) \
+	$(write_view) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/$(1)_$(2).log; exit 1; }; \
+	sed -i '1{/generated-by/d}' $@ $(if $(filter func_TT,$(1)_$(2)),$(VIEWS)/csi_engine.lef)
 
-# the abstract comes with the typical view
+$(VIEW_CORNERS:%=$(VIEWS)/csi_engine_shift_%.lib): $(VIEWS)/csi_engine_shift_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views_shift.sdc flow/views.tcl
+	$(call write_timing_view,shift,$*)
+
+$(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib): $(VIEWS)/csi_engine_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views_func.sdc flow/views.tcl
+	$(call write_timing_view,func,$*)
+
+# the abstract comes with the typical functional view
 $(VIEWS)/csi_engine.lef: $(VIEWS)/csi_engine_TT.lib ;
 
 # a small picture of the routed layout for the records

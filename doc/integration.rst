@@ -38,23 +38,27 @@ equal the rebuilt ones.
 
 .. table:: Views
 
-   ========================  ================================================================
-   file                      content
-   ========================  ================================================================
-   ``csi_engine.lef``        abstract: outline, signal pins, M9 supply pins, and every layer
-                             in use blocked over the die
-   ``csi_engine_SS.lib``     timing view at the slow corner (0.63 V, 100 C)
-   ``csi_engine_TT.lib``     timing view at the typical corner (0.70 V, 25 C)
-   ``csi_engine_FF.lib``     timing view at the fast corner (0.77 V, 0 C)
-   ========================  ================================================================
+   ============================  ================================================================
+   file                          content
+   ============================  ================================================================
+   ``csi_engine.lef``            abstract: outline, signal pins, M9 supply pins, and every layer
+                                 in use blocked over the die
+   ``csi_engine_SS.lib``         timing view at the slow corner (0.63 V, 100 C)
+   ``csi_engine_TT.lib``         timing view at the typical corner (0.70 V, 25 C)
+   ``csi_engine_FF.lib``         timing view at the fast corner (0.77 V, 0 C)
+   ``csi_engine_shift_*.lib``    timing views of the scan shift mode at the same three corners
+   ============================  ================================================================
 
-Each timing view is written in a session with its corner alone, because with
-several corners loaded the fast view takes the slow clock-to-output delays.
-The views come from the functional constraints and the routed parasitics,
-with the clock trees propagated, so their arcs include the insertion delay
-below. The constraints' input drivers are left out, because the chip supplies
-its own; with them, every arc would carry the delay of the assumed driver.
-The views describe the functional mode only, with ``scan_en`` at 0.
+Each timing view is written in a session with its mode and corner alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output delays. The views come from the mode's constraints and the
+routed parasitics, with the clock trees propagated, so their arcs include the
+insertion delay below. The constraints' input drivers are left out, because
+the chip supplies its own; with them, every arc would carry the delay of the
+assumed driver. The functional views hold ``scan_en`` at 0. The shift views
+come from the shift-mode constraints, with ``scan_en`` at 1 and the 200 MHz
+test clock on both clock pins, and time the chains from ``scan_in`` to
+``scan_out``.
 
 ``make views`` also gathers the rest of the hand-off in ``build/views``, under
 the block's name: the GDS, the DEF, the routed netlist, the parasitics
