@@ -150,30 +150,30 @@ Results
    ======================  ==============================================  =================================
    figure                  value                                           run
    ======================  ==============================================  =================================
-   SLVT share              15.3% (7,821 of 51,265 standard cells)          second routed layout
+   SLVT share              6.1% (3,116 of 51,265 standard cells)           route4
    SLVT share              19.5% (8,411 of 43,146)                         its synthesized netlist
-   clock-gated flip-flops  98.2% (6,571 of 6,692), both netlists           second routed layout
-   full-load power         12.89 mW standard cells, macros 7.86 mW         second routed layout, typical
-   partial-load power      5.44 mW, 42.2% of full load                     second routed layout, typical
-   idle power              1.44 mW, 11.2% of full load                     second routed layout, typical
-   clk insertion, slow     268.9 to 307.2 ps, mean 293.6, skew 38.3        second routed layout
-   axil_clk, slow          287.8 to 292.8 ps, mean 290.4, skew 5.0         second routed layout
-   clk insertion, fast     148.2 to 172.1 ps, mean 164.1, skew 23.9        second routed layout
-   axil_clk, fast          161.8 to 166.6 ps, mean 163.3, skew 4.8         second routed layout
-   clock means apart       3.2 ps slow, 0.8 ps fast                        second routed layout
-   scan shift              16 chains of 418 to 419 flip-flops pass         second routed layout
-   reset from X            no control output X after edge 2                both netlists of that run
+   clock-gated flip-flops  98.2% (6,571 of 6,692), both netlists           route4
+   full-load power         12.57 mW standard cells, macros 7.86 mW         route4, typical
+   partial-load power      5.30 mW, 42.1% of full load                     route4, typical
+   idle power              1.40 mW, 11.1% of full load                     route4, typical
+   clk insertion, slow     268.9 to 307.0 ps, mean 293.5, skew 38.1        route4
+   axil_clk, slow          287.8 to 292.7 ps, mean 290.3, skew 4.9         route4
+   clk insertion, fast     148.2 to 171.9 ps, mean 164.0, skew 23.7        route4
+   axil_clk, fast          161.7 to 166.6 ps, mean 163.2, skew 4.8         route4
+   clock means apart       3.2 ps slow, 0.8 ps fast                        route4
+   scan shift              16 chains of 418 to 419 flip-flops pass         route4
+   reset from X            no control output X after edge 2                both netlists of route4
    ======================  ==============================================  =================================
 
-All checks passed on that run. The first routed layout gave 15.0% SLVT,
-98.2% gated flip-flops, 12.94 mW at full load, 42.2% partial and 10.3% idle,
-a ``clk`` skew of 33.0 ps (slow) and 19.5 ps (fast), and passed scan shift and
-reset from X. On the placed layout before the clock tree, the clock-tree check
-failed as it must: neither clock had a tree, and the ``clk`` skew was 767.5
-ps. ``make own-checks`` took 19 minutes with four threads, most of it in
-``own-power``. The same layout, rebuilt from a clean checkout as run route3,
-gave every figure of the table again, also after the bench's commit wait was
-removed, in 10 minutes with four threads.
+All checks passed on route4, the layout of route3 after leakage recovery
+(``runs/route4.rst``), in 9 minutes with four threads. Route3 itself gave
+15.3% SLVT, 12.89 mW at full load, 42.2% partial, 11.2% idle and a ``clk``
+skew of 38.3 ps (slow) and 23.9 ps (fast), the figures of route2 again. The
+first routed layout gave 15.0% SLVT, 98.2% gated flip-flops, 12.94 mW at full
+load, 42.2% partial and 10.3% idle, a ``clk`` skew of 33.0 ps (slow) and
+19.5 ps (fast), and passed scan shift and reset from X. On the placed layout
+before the clock tree, the clock-tree check failed as it must: neither clock
+had a tree, and the ``clk`` skew was 767.5 ps.
 
 Each check was seen to fail once on a bad input, made by editing a copy in
 ``build/own/bad``, and to pass again on the real one.

@@ -12,12 +12,15 @@ Runs
    route1  RTL of 06:33     sign-off        +26.9     0         +6.6        0         0    17,426      51,906
    route2  commit ad312f6   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
    route3  commit d5493be   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
+   route4  commit 9ae8b5f   sign-off PASS   +21.1     0         +8.7        0         0    17,449      51,265
    ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
 figure with extracted parasitics. Hold is the worst corner (FF). See
-``route2.rst`` for the run that decided sign-off, and ``route3.rst`` for its
-clean rebuild, which repeated every figure. Records of place1, place2 and
+``route2.rst`` for the run that decided sign-off, ``route3.rst`` for its
+clean rebuild, which repeated every figure, and ``route4.rst`` for the
+leakage recovery on that layout, which moved 4,705 SLVT cells up and cut the
+slow-corner leakage by 44% without a change to wires or setup slack. Records of place1, place2 and
 route1 beyond this table were not kept; route1 is compared in ``route2.rst``.
 
 RTL freeze

@@ -11,10 +11,10 @@ csi_engine,core_area_um2,17449.3
 csi_engine,die_area_um2,18632.5
 csi_engine,excepted_endpoints,0
 csi_engine,exceptions,2
-csi_engine,hold_slack_ns,0.004584
+csi_engine,hold_slack_ns,0.008722
 csi_engine,period_ns,0.90422
-csi_engine,power_mw,33.9317
-csi_engine,setup_slack_ns,0.021107
+csi_engine,power_mw,33.6098
+csi_engine,setup_slack_ns,0.021108
 csi_engine,synth_cells,43146
 csi_engine,timed_endpoints,29240
 csi_engine,wire_length_um,273720
