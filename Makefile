@@ -238,11 +238,11 @@ POWER_WORK := $(OWN)/power/$(OWN_LAYOUT)
 own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
 	{ grep -E -v $(OWN_NOISE) $(2) || true; } && exit $${status:-0}
 
-.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x
+.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views
 
 own-checks:
 	@failed=""; \
-	for check in slvt clock-gating clock-tree scan reset-x power; do \
+	for check in slvt clock-gating clock-tree scan reset-x power views; do \
 		$(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -270,6 +270,21 @@ own-clock-gating:
 own-clock-tree:
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=SS OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_SS.log)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=FF OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_FF.log)
+
+# The committed functional views in a top of their own against the routed block, port by port, at each
+# corner. The shift views are left out: with scan_en held at 1 the clock gates pass no edge in OpenSTA, so
+# the flat block has no timed path to compare with. Each side runs in a session of its own.
+VIEWS_LIMIT_PS := 2.0
+
+own-views:
+	@test -f $(FINAL_DEF) || { echo "FAIL views_match: there is no routed layout"; exit 1; }
+	rm -rf $(OWN)/views && mkdir -p $(OWN)/views
+	printf '%s\n' {SS,TT,FF}_{flat,view} | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
+		OWN_CORNER=$$1 OWN_VIEW_SIDE=$$2 OWN_WORK=$(OWN)/views OWN_DESIGN=$(FINAL_DEF) \
+		OWN_SPEF=$(FLOW_RESULTS)/6_final.spef OWN_VIEWS=views OWN_NETLIST=$(FLOW_RESULTS)/6_final.v \
+		openroad -no_init -no_splash -threads 1 -exit scripts/views_check.tcl > $(OWN)/views/{}.log 2>&1 || \
+		{ tail -5 $(OWN)/views/{}.log; exit 1; }'
+	$(call own_run,tclsh scripts/views_compare.tcl $(OWN)/views $(VIEWS_LIMIT_PS),$(OWN)/views/compare.log)
 
 own-scan: $(NETLIST_MODELS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CHAIN_ORDER=$(SCAN_ORDER) OWN_CHAIN_TABLE=$(OWN)/scan/chains.hex \

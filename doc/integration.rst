@@ -60,6 +60,14 @@ come from the shift-mode constraints, with ``scan_en`` at 1 and the 200 MHz
 test clock on both clock pins, and time the chains from ``scan_in`` to
 ``scan_out``.
 
+The views carry no on-chip variation in their delay arcs, while their setup
+and hold arcs already hold it. The chip must derate the block's instance as it
+derates its own cells (5% late and early in the block's constraints): without
+that, clock-to-output arcs read up to 35 ps short at SS and 18 ps at FF. With
+it, a top that holds only the block gives every port the slack of the flat
+routed block to within 1.3 ps at SS, TT and FF (``make own-views``,
+``doc/verification.rst``).
+
 ``make views`` also gathers the rest of the hand-off in ``build/views``, under
 the block's name: the GDS, the DEF, the routed netlist, the parasitics
 extracted by the flow, and the constraints of both modes. These are build

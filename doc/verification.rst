@@ -2,14 +2,15 @@
 Welshite-CSI engine: the project's checks
 ==========================================
 
-The engine is signed off by the ``signoff`` command together with six checks
+The engine is signed off by the ``signoff`` command together with seven checks
 of its own. They cover the targets of the specification that the command does
 not measure: the SLVT share, clock gating, idle and partial-load power, the
-clock tree, the scan chains and the state of the control outputs after reset.
+clock tree, the scan chains, the state of the control outputs after reset and
+the timing views that go to the chip.
 Each check is a script under ``scripts/`` with a make target of its own, and
 prints its figure and one ``PASS`` or ``FAIL`` line against its limit. A check
 that cannot read its input, or finds nothing to judge, fails. ``make
-own-checks`` runs all six and fails when any of them fails.
+own-checks`` runs all seven and fails when any of them fails.
 
 The checks read the routed layout (``6_final.def`` and ``6_final.v``) when it
 exists, and the placed one (``3_place.def`` and ``3_place.v``) otherwise.
@@ -34,6 +35,8 @@ models from the platform's ``verilog/stdcell`` folder, repeated under
    scan shift         ``own-scan``            ``scan_chains.tcl``, ``scan_shift_tb.sv``   every chain shifts
    reset from X       ``own-reset-x``         ``reset_x_tb.sv``                           no unknown control
                                                                                           output
+   timing views       ``own-views``           ``views_check.tcl``,                        2 ps from the flat
+                                              ``views_compare.tcl``                       block at every port
    =================  ======================  ==========================================  ======================
 
 SLVT share
@@ -142,6 +145,19 @@ logic, ``s_chan_tready``, ``m_rpt_tvalid``, ``m_rpt_tlast``,
 X. The check also fails unless some of them are X before edge 2, which shows
 that the run starts from X.
 
+Timing views
+============
+
+``views_check.tcl`` times the routed block flat, with the flow's parasitics,
+and a top that holds only the block, read from the committed abstract and
+functional timing view, in sessions of their own at SS, TT and FF. Both get
+the same budget in ``views_ports.sdc``: every port at its clock's edge, the
+specified uncertainty and the constraints' 5% derate. ``views_compare.tcl``
+fails when the worst setup or hold slack of any port differs by more than
+2 ps between the two, or when only one of them times a port. The shift views
+are not compared: with ``scan_en`` held at 1, OpenSTA passes no clock edge
+through the clock gates, so the flat block has no timed path to compare with.
+
 Results
 =======
 
@@ -163,10 +179,12 @@ Results
    clock means apart       3.2 ps slow, 0.8 ps fast                        route4
    scan shift              16 chains of 418 to 419 flip-flops pass         route4
    reset from X            no control output X after edge 2                both netlists of route4
+   timing views            1.24, 1.27 and 0.45 ps at SS, TT and FF         route4, 568 port checks each
    ======================  ==============================================  =================================
 
 All checks passed on route4, the layout of route3 after leakage recovery
-(``runs/route4.rst``), in 9 minutes with four threads. Route3 itself gave
+(``runs/route4.rst``), in 9 minutes with four threads; the timing-view check,
+added later, took 1.5 minutes with six. Route3 itself gave
 15.3% SLVT, 12.89 mW at full load, 42.2% partial, 11.2% idle and a ``clk``
 skew of 38.3 ps (slow) and 23.9 ps (fast), the figures of route2 again. The
 first routed layout gave 15.0% SLVT, 98.2% gated flip-flops, 12.94 mW at full
@@ -190,6 +208,7 @@ Each check was seen to fail once on a bad input, made by editing a copy in
    scan shift        routed netlist with one flip-flop of chain 5 bypassed             chain 5 wrong, FAIL
    reset from X      synthesized netlist without the core reset term of                m_rpt_tlast X after edge 2,
                      ``u_report_tx.tlast_q``                                           FAIL
+   timing views      the slow view renamed and given as the fast one                   338 ps at FF, FAIL
    ================  ================================================================  ===========================
 
 Unit-level checks of internal activity

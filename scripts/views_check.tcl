@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] load_design.tcl]
+
+set corner $::env(OWN_CORNER)
+set side $::env(OWN_VIEW_SIDE)
+set table $::env(OWN_WORK)/${corner}_$side.txt
+file mkdir $::env(OWN_WORK)
+
+if {$side eq "flat"} {
+    # the routed block with the flow's parasitics
+    read_corner_libraries $corner
+    load_design $::env(OWN_DESIGN)
+    need_file $::env(OWN_SPEF)
+    read_spef $::env(OWN_SPEF)
+} else {
+    # a top that holds nothing but the block, read from its abstract and its functional timing view
+    set view $::env(OWN_VIEWS)/csi_engine_$corner.lib
+    need_file $view
+    need_file $::env(OWN_VIEWS)/csi_engine.lef
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $::env(OWN_VIEWS)/csi_engine.lef
+    read_liberty $view
+
+    # the top's ports are the block's, in the order of the routed netlist
+    need_file $::env(OWN_NETLIST)
+    set file [open $::env(OWN_NETLIST)]
+    set text [read $file]
+    close $file
+    set names {}
+    set declarations {}
+    foreach {line direction range name} [regexp -all -inline -line \
+        {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $text] {
+        lappend names $name
+        lappend declarations "  $direction $range$name;"
+    }
+    set top $::env(OWN_WORK)/top_$corner.v
+    set file [open $top w]
+    puts $file "module top ([join $names {, }]);"
+    puts $file [join $declarations \n]
+    puts $file "  csi_engine block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
+    puts $file "endmodule"
+    close $file
+    read_verilog $top
+    link_design top
+}
+read_sdc [file join [file dirname [info script]] views_ports.sdc]
+
+# worst setup and hold slack of every signal port, or inf where no path is timed
+proc port_slack {port kind} {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set worst inf
+    foreach path_end [find_timing_paths $side $port -path_delay $kind -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "inf" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set file [open $table w]
+set ports 0
+foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
+    if {$port in {clk axil_clk VDD VSS}} continue
+    set object [get_ports $port]
+    puts $file "$port [port_slack $object max] [port_slack $object min]"
+    incr ports
+}
+close $file
+puts "views_check $corner $side: $ports ports timed into $table"
