@@ -72,5 +72,9 @@ this layout: a top holding only the block matched the flat block's port slack
 to within 1.3 ps at every corner, once the block's instance was derated as
 the chip's own cells are.
 
+A clean clone at commit 69ebb59, placed by the CI run with 15 threads and
+routed by ``make route`` with four, gave the same DEF and netlist, and the
+same recovery report, in 4.4 minutes from placement to GDS.
+
 Not checked here: the recovery's effect in a chip-level top, which has not
 read the views yet, and antenna rules (ASAP7 has none).
