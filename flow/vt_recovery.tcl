@@ -1,6 +1,5 @@
-# Leakage recovery on the routed block, ahead of fill. A cell moves to the next higher threshold voltage
-# where the worst path through it keeps the margin. The cells of each voltage share one footprint and
-# pin layout, so the wires stay as they are.
+# The cells of each threshold voltage share footprint and pins, so a swap leaves the routed wires as
+# they are.
 set block [ord::get_db_block]
 set margin $::env(VT_RECOVERY_MARGIN)
 set report [open $::env(REPORTS_DIR)/5_vt_recovery.rpt w]
@@ -90,8 +89,8 @@ foreach net [$block getNets] {
     }
 }
 
-# Registers are judged at both sides, setup at D and SI included; a slower clock-to-output only
-# adds to hold slack, but the setup time of the higher voltage may take some of it.
+# Registers are judged at both sides, the scan input included. Their own hold check must stay above
+# the floor, because the hold time changes with the threshold voltage.
 set hold_floor [expr {min($hold_before, $margin / 4.0)}]
 proc keeps_margin {inst margin hold_floor} {
     if {![[$inst getMaster] isSequential]} {

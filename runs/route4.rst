@@ -76,5 +76,9 @@ A clean clone at commit 69ebb59, placed by the CI run with 15 threads and
 routed by ``make route`` with four, gave the same DEF and netlist, and the
 same recovery report, in 4.4 minutes from placement to GDS.
 
+``make signoff`` at commit b180d10, which now runs the own checks after the
+command, gave SIGNOFF PASS (30 passed, the views' rebuild among them) and
+passed all seven own checks in 19 minutes.
+
 Not checked here: the recovery's effect in a chip-level top, which has not
 read the views yet, and antenna rules (ASAP7 has none).
