@@ -61,3 +61,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_subband_hypothesis_cycles"
 max = 16.5
+
+# frozen outline: die 165.888 x 112.320 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18633
