@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff clean FORCE
+.PHONY: all synth floorplan outline place cts route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff clean FORCE
 
 all: synth
 
@@ -67,6 +67,11 @@ $(FLOW_WORK)/ready: $(FLOW_WORK)/inputs.sha256
 
 floorplan: $(FLOW_WORK)/ready
 	$(ORFS) floorplan
+
+# the sizing behind the frozen outline, run again on the current netlist
+outline: $(FLOW_WORK)/ready
+	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline | grep -E '^(Pin channel|Outline)'
 
 place: $(FLOW_WORK)/ready
 	$(ORFS) place
@@ -181,8 +186,13 @@ equivalence-synth: synth
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
+# the outline frozen with the RTL at commit 5b0843c, in um
+FROZEN_DIE := 0 0 165.888 112.320
+FROZEN_CORE := 2.160 2.160 163.728 110.160
+
 layout-check: place
 	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_LAYOUT_CONFIG=$(FLOW_CONFIG) CHECK_LAYOUT_STAGE=placed \
+		CHECK_LAYOUT_DIE="$(FROZEN_DIE)" CHECK_LAYOUT_CORE="$(FROZEN_CORE)" \
 		$(OPENROAD_EXE) -threads $(THREADS) -exit $(LAYOUT_CHECK)
 
 # testbench

@@ -28,13 +28,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# floorplan
+# The outline is frozen, so a netlist change moves neither it nor the macros. make outline runs the sizing
+# that gave it, from the utilization target and aspect ratio below.
 export PLACE_SITE = asap7sc7p5t
+export DIE_AREA = 0 0 165.888 112.320
+export CORE_AREA = 2.160 2.160 163.728 110.160
 export CORE_UTILIZATION_TARGET = 0.54
 export UTILIZATION_TOLERANCE = 0.01
 export DIE_ASPECT_RATIO = 1.5
 export KEEPOUT_SIZE = 25
-export PRE_FLOORPLAN_TCL = $(CSI_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CSI_ROOT)/flow/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 export SETUP_SLACK_MARGIN = 0

@@ -437,7 +437,7 @@ namespace eval floorplan {
     }
 }
 
-# Before the floorplan exists this file sizes it; as the macro placement script it places the macros.
+# Without rows (make outline) this file sizes the outline; as the macro placement script it places the macros.
 if {[llength [[ord::get_db_block] getRows]] == 0} {
     floorplan::size_outline
 } else {

@@ -171,6 +171,31 @@ set site [[lindex $rows 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
+# frozen outline
+proc box_microns {box} {
+    format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+proc same_box {box frozen} {
+    if {[llength $frozen] != 4} {
+        return 0
+    }
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] expected $frozen {
+        if {![string is double -strict $expected] || $value != round($expected * $::dbu)} {
+            return 0
+        }
+    }
+    return 1
+}
+foreach {name box variable} [list die $die CHECK_LAYOUT_DIE core $core CHECK_LAYOUT_CORE] {
+    if {![info exists ::env($variable)]} {
+        fail "outline: no frozen $name box was given"
+    } elseif {![same_box $box $::env($variable)]} {
+        fail "outline: $name [box_microns $box] um differs from the frozen $::env($variable)"
+    } else {
+        pass "outline: $name [box_microns $box] um as frozen"
+    }
+}
+
 # keep-out
 set keepout_west [expr {[$core xMax] - $keepout}]
 set keepout_south [expr {[$core yMax] - $keepout}]
