@@ -14,6 +14,9 @@ export_layout = printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(1) $(2) 
 SIMULATOR_VERSION := $(shell poppy --version)
 simulate = poppy sim -f tb/bench.f --top csi_engine_tb --seed $(SEED) $(1)
 
+# unit benches, as a command to which run.sh appends the top, the sources and the plusargs
+simulate_unit = poppy sim --timescale 1ns/1ps --seed $(SEED) --top
+
 # equivalence: WORK, NETLIST, HINTS, RTL files
 EQUIVALENCE_VERSION := $(shell eqcheck --version)
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
@@ -24,3 +27,6 @@ simulate_netlist = poppy sim -nospecify --top $(1) --seed $(SEED) $(2) $(3)
 
 # hand-off views of the routed block, one corner a session: settings come from the environment
 write_view = laypnr -threads $(THREADS) -exit flow/views.tcl
+
+# hand-off constraints of one mode, resolved on the routed block: settings come from the environment
+write_constraints = laypnr -threads $(THREADS) -exit flow/handoff_sdc.tcl
