@@ -208,8 +208,8 @@ model:
 UNIT_BENCHES := rsqrt log2 gram tri_update scorer ranker report_tx regs sequencer sram_256x32 chan_store beam_proj
 
 unit:
-	@printf '%s\n' $(UNIT_BENCHES) | xargs -P $(THREADS) -I{} sh -c \
-		'if tests/unit/run.sh {} 1 > build/unit-{}.out 2>&1; then echo "pass {}"; else echo "FAIL {}"; cat build/unit-{}.out; fi' \
+	@printf '%s\n' $(UNIT_BENCHES) | UNIT_SIMULATE='$(simulate_unit)' xargs -P $(THREADS) -I{} sh -c \
+		'if tests/unit/run.sh {} > build/unit-{}.out 2>&1; then echo "pass {}"; else echo "FAIL {}"; cat build/unit-{}.out; fi' \
 		| tee build/unit.summary
 	@echo "unit: $$(grep -c '^pass' build/unit.summary) passed, $$(grep -c '^FAIL' build/unit.summary) failed"
 	@! grep -q '^FAIL' build/unit.summary

@@ -220,8 +220,8 @@ design, so it cannot see them, and five mutants that the sign-off command's
 mutant check left alive change nothing but such activity. The unit benches in
 ``tests/unit/`` check these rules, from the unit's ports where the effect
 shows there and otherwise from an internal enable or gated clock by
-hierarchical reference. ``make unit`` runs all twelve benches in Verilator,
-each in a few seconds.
+hierarchical reference. ``make unit`` runs all twelve benches in the
+project's simulator, each in a few seconds.
 
 .. table:: Rules checked in the unit benches
 

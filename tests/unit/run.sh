@@ -1,8 +1,10 @@
 #!/bin/bash
-# build and run one unit testbench: tests/unit/run.sh NAME [THREADS]
+# build and run one unit testbench: tests/unit/run.sh NAME
 set -euo pipefail
 name=$1
-threads=${2:-2}
+
+# make unit passes the simulator as a command that takes the top, the sources and the plusargs
+simulate=${UNIT_SIMULATE:?UNIT_SIMULATE is not set, run the benches through make unit}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 work=build/unit/$name
@@ -13,6 +15,7 @@ behavioural_gate=tests/unit/clock_gate_model.sv
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 front="rtl/csi_clock_gate.sv rtl/csi_reset_sync.sv rtl/csi_sram_256x32.sv rtl/csi_sram_128x64.sv sim/fakeram7_256x32.sv sim/fakeram7_128x64.sv $kit_cells"
 plusargs=""
+run_folder=$root
 
 case $name in
   rsqrt)      files="$behavioural_gate rtl/csi_rsqrt.sv" ;;
@@ -26,23 +29,25 @@ case $name in
   sequencer)
     files="$behavioural_gate rtl/csi_sequencer.sv"
     python3 tests/unit/csi_sequencer_vectors.py "$work/sequencer_vectors.hex"
-    plusargs="+vectors=$work/sequencer_vectors.hex" ;;
+    plusargs="+vectors=$root/$work/sequencer_vectors.hex" ;;
   sram_256x32) files="$front" ;;
   chan_store)  files="$front rtl/csi_chan_store.sv" ;;
-  beam_proj)   files="$front rtl/csi_cmac_lane.sv rtl/csi_beam_proj.sv" ;;
+  beam_proj)
+    files="$front rtl/csi_cmac_lane.sv rtl/csi_beam_proj.sv"
+    python3 tests/unit/csi_beam_proj_vectors.py "$work/proj_vectors.hex" 600
+    run_folder=$root/$work ;;
   *) echo "unknown unit bench $name" >&2; exit 2 ;;
 esac
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-  --Mdir "$work/obj" --top-module "csi_${name}_tb" $packages $files "tests/unit/csi_${name}_tb.sv" \
-  > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+sources=()
+for file in $packages $files "tests/unit/csi_${name}_tb.sv"; do
+  case $file in
+    /*) sources+=("$file") ;;
+    *)  sources+=("$root/$file") ;;
+  esac
+done
 
-if [ "$name" = beam_proj ]; then
-  python3 tests/unit/csi_beam_proj_vectors.py "$work/proj_vectors.hex" 600
-  cd "$work"
-  "./obj/Vcsi_${name}_tb" $plusargs > run.log 2>&1 || { tail -20 run.log; exit 1; }
-  grep -iE "pass|fail" run.log | tail -1
-else
-  "$work/obj/Vcsi_${name}_tb" $plusargs > "$work/run.log" 2>&1 || { tail -20 "$work/run.log"; exit 1; }
-  grep -iE "pass|fail" "$work/run.log" | tail -1
-fi
+# the bench reads its vectors relative to the folder it runs in
+log=$root/$work/run.log
+(cd "$run_folder" && $simulate "csi_${name}_tb" "${sources[@]}" $plusargs) > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+grep -iE "pass|fail" "$log" | tail -1
