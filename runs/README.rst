@@ -7,9 +7,9 @@ Runs
    ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
    run     state            stage reached   WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  core (um2)  cells
    ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
-   place1  RTL of 05:40     global place    -11.9     -23.3     n/a         n/a       n/a  17,170      42,500
-   place2  RTL of 05:44     detail place    +8.6      0         -12.7       n/a       n/a  17,170      44,148
-   route1  RTL of 06:33     sign-off        +26.9     0         +6.6        0         0    17,426      51,906
+   place1  not recorded     global place    -11.9     -23.3     n/a         n/a       n/a  17,170      42,500
+   place2  not recorded     detail place    +8.6      0         -12.7       n/a       n/a  17,170      44,148
+   route1  not recorded     sign-off        +26.9     0         +6.6        0         0    17,426      51,906
    route2  commit ad312f6   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
    route3  commit d5493be   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
    route4  commit 9ae8b5f   sign-off PASS   +21.1     0         +8.7        0         0    17,449      51,265
@@ -17,11 +17,13 @@ Runs
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
 figure with extracted parasitics. Hold is the worst corner (FF). See
-``route2.rst`` for the run that decided sign-off, ``route3.rst`` for its
-clean rebuild, which repeated every figure, and ``route4.rst`` for the
-leakage recovery on that layout, which moved 4,705 SLVT cells up and cut the
-slow-corner leakage by 44% without a change to wires or setup slack. Records of place1, place2 and
-route1 beyond this table were not kept; route1 is compared in ``route2.rst``.
+``route2.rst`` for the run that decided sign-off, ``route3.rst`` for its clean
+rebuild, which repeated every figure, and ``route4.rst`` for the leakage
+recovery on that layout, which moved 4,705 SLVT cells up and cut the
+slow-corner leakage by 44% without a change to wires or setup slack. The
+commits of place1, place2 and route1 were not recorded, since they ran on RTL
+that had not yet been committed, and their records beyond this table were not
+kept. Route1 is compared in ``route2.rst``.
 
 RTL freeze
 ==========
