@@ -56,7 +56,7 @@ synth: $(NETLIST)
 
 # layout: the flow starts afresh whenever the netlist, the constraints or the flow's settings change
 $(FLOW_WORK)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$@,$(NETLIST) $(FLOW_INPUTS) tools/tools.mk,$(ROUTER_VERSION))
+	$(call stamp,$@,$(NETLIST) $(FLOW_INPUTS),$(ROUTER_VERSION))
 
 $(FLOW_WORK)/ready: $(FLOW_WORK)/inputs.sha256
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
