@@ -129,9 +129,18 @@ $(VIEWS)/csi_engine.v: $(FINAL_DEF)
 	@mkdir -p $(dir $@)
 	cp $(FLOW_RESULTS)/6_final.v $@
 
-$(VIEWS)/csi_engine_%.sdc: constraints/%.sdc
+# Each mode's constraints are written back out by the timer once they are read on the routed block, so that
+# the hand-off names no file outside it. The input drivers lose the name of the slow library, so that the
+# driver cell is taken from whichever corner is loaded.
+$(VIEWS)/csi_engine_func.sdc $(VIEWS)/csi_engine_shift.sdc: $(VIEWS)/csi_engine_%.sdc: constraints/%.sdc \
+		$(FLOW_RESULTS)/6_final.odb flow/handoff_sdc.tcl
 	@mkdir -p $(dir $@)
-	cp $< $@
+	HANDOFF_LIBS_SS="$(call view_libs,SS)" HANDOFF_LIBS_TT="$(call view_libs,TT)" HANDOFF_LIBS_FF="$(call view_libs,FF)" \
+		HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC_IN=$< \
+		HANDOFF_SDC=$@.written $(write_constraints) > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+	{ echo "# $* mode of the routed csi_engine, written by make views from constraints/$*.sdc"; \
+		grep -v -E '^# (generated-by|libraries):' $@.written | sed -E 's/ -library [^ ]+//'; } > $@
+	rm $@.written
 
 $(VIEWS)/views_func.sdc $(VIEWS)/views_shift.sdc: $(VIEWS)/views_%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
@@ -245,15 +254,26 @@ NETLIST_MODELS := $(OWN)/cells/logic.v $(OWN)/cells/sequential.v sim/fakeram7_25
 POWER_RUNS := workload partial idle
 POWER_WORK := $(OWN)/power/$(OWN_LAYOUT)
 
+# The kit's clock gates carry their clock arc only when ENA + !ENA * SE holds, which OpenSTA takes as false
+# with scan_en held at 1, so no clock would pass them in shift mode. The own checks read copies of the
+# sequential Liberty without that condition.
+export OWN_LIBERTY := $(CURDIR)/$(OWN)/liberty
+OWN_SEQUENTIAL_LIBS := $(patsubst $(FLOW_HOME)/platforms/asap7/lib/NLDM/%,$(OWN_LIBERTY)/%,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib))
+
+$(OWN_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
 # runs a check into its log and shows the log without the tools' notes: COMMAND, LOG
 own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
 	{ grep -E -v $(OWN_NOISE) $(2) || true; } && exit $${status:-0}
 
-.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views
+.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc
 
 own-checks:
 	@failed=""; \
-	for check in slvt clock-gating clock-tree scan reset-x power views; do \
+	for check in slvt clock-gating clock-tree scan reset-x power views handoff-sdc; do \
 		$(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -270,32 +290,51 @@ $(OWN)/cells/sequential.v: $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	mkdir -p $(dir $@)
 	for vt in L R SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $<; done > $@
 
-own-slvt:
+own-slvt: $(OWN_SEQUENTIAL_LIBS)
 	$(call own_run,OWN_DESIGN=$(NETLIST) $(OWN_TCL) scripts/slvt_share.tcl,$(OWN)/slvt_synth.log)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) $(OWN_TCL) scripts/slvt_share.tcl,$(OWN)/slvt_$(OWN_LAYOUT).log)
 
-own-clock-gating:
+own-clock-gating: $(OWN_SEQUENTIAL_LIBS)
 	$(call own_run,OWN_DESIGN=$(NETLIST) $(OWN_TCL) scripts/clock_gating.tcl,$(OWN)/clock_gating_synth.log)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) $(OWN_TCL) scripts/clock_gating.tcl,$(OWN)/clock_gating_$(OWN_LAYOUT).log)
 
-own-clock-tree:
+own-clock-tree: $(OWN_SEQUENTIAL_LIBS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=SS OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_SS.log)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=FF OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_FF.log)
 
-# The committed functional views in a top of their own against the routed block, port by port, at each
-# corner. The shift views are left out: with scan_en held at 1 the clock gates pass no edge in OpenSTA, so
-# the flat block has no timed path to compare with. Each side runs in a session of its own.
+# The committed views of both modes in a top of their own against the routed block, port by port at each
+# corner. Each side runs in a session of its own.
 VIEWS_LIMIT_PS := 2.0
 
-own-views:
+own-views: $(OWN_SEQUENTIAL_LIBS)
 	@test -f $(FINAL_DEF) || { echo "FAIL views_match: there is no routed layout"; exit 1; }
 	rm -rf $(OWN)/views && mkdir -p $(OWN)/views
-	printf '%s\n' {SS,TT,FF}_{flat,view} | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
-		OWN_CORNER=$$1 OWN_VIEW_SIDE=$$2 OWN_WORK=$(OWN)/views OWN_DESIGN=$(FINAL_DEF) \
+	printf '%s\n' {func,shift}_{SS,TT,FF}_{flat,view} | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
+		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_VIEW_SIDE=$$3 OWN_WORK=$(OWN)/views OWN_DESIGN=$(FINAL_DEF) \
 		OWN_SPEF=$(FLOW_RESULTS)/6_final.spef OWN_VIEWS=views OWN_NETLIST=$(FLOW_RESULTS)/6_final.v \
 		openroad -no_init -no_splash -threads 1 -exit scripts/views_check.tcl > $(OWN)/views/{}.log 2>&1 || \
 		{ tail -5 $(OWN)/views/{}.log; exit 1; }'
-	$(call own_run,tclsh scripts/views_compare.tcl $(OWN)/views $(VIEWS_LIMIT_PS),$(OWN)/views/compare.log)
+	$(call own_run,tclsh scripts/slack_compare.tcl views_match $(OWN)/views $(VIEWS_LIMIT_PS) \
+		'func_SS func_TT func_FF shift_SS shift_TT shift_FF' flat view,$(OWN)/views/compare.log)
+
+# The hand-off constraints of each mode, read with the hand-off layout and parasitics alone, against the
+# project's constraints on the routed block, port by port at SS and FF, each in a session of its own. The
+# hand-off names one reference register for all corners, where a session of the project's constraints
+# takes the one nearest the mean arrival at its own corner, so the two may differ by a picosecond or two.
+HANDOFF_LIMIT_PS := 2.0
+
+own-handoff-sdc: $(OWN_SEQUENTIAL_LIBS)
+	@for file in $(addprefix $(VIEWS)/,csi_engine.def csi_engine.spef csi_engine_func.sdc csi_engine_shift.sdc) $(FINAL_DEF); do \
+		test -f $$file || { echo "FAIL handoff_sdc: $$file does not exist"; exit 1; }; done
+	rm -rf $(OWN)/handoff && mkdir -p $(OWN)/handoff
+	printf '%s\n' {func,shift}_{SS,FF}_{project,handoff} | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
+		if [ $$3 = project ]; then design=$(FINAL_DEF) spef=$(FLOW_RESULTS)/6_final.spef sdc=constraints/$$1.sdc; \
+		else design=$(VIEWS)/csi_engine.def spef=$(VIEWS)/csi_engine.spef sdc=$(VIEWS)/csi_engine_$$1.sdc; fi; \
+		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_SDC_SIDE=$$3 OWN_WORK=$(OWN)/handoff OWN_DESIGN=$$design OWN_SPEF=$$spef \
+		OWN_SDC=$$sdc openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl \
+		> $(OWN)/handoff/{}.log 2>&1 || { tail -5 $(OWN)/handoff/{}.log; exit 1; }'
+	$(call own_run,tclsh scripts/slack_compare.tcl handoff_sdc $(OWN)/handoff $(HANDOFF_LIMIT_PS) \
+		'func_SS func_FF shift_SS shift_FF' project handoff,$(OWN)/handoff/compare.log)
 
 own-scan: $(NETLIST_MODELS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CHAIN_ORDER=$(SCAN_ORDER) OWN_CHAIN_TABLE=$(OWN)/scan/chains.hex \
@@ -323,12 +362,12 @@ $(POWER_WORK)/%.vcd.gz: $(POWER_WORK)/%.window $(OWN_NETLIST) $(NETLIST_MODELS) 
 	wait && rm $@.pipe && mv $@.part $@
 	grep "activity window" $(POWER_WORK)/$*.gate.log
 
-$(POWER_WORK)/parasitics.done: $(OWN_DEF)
+$(POWER_WORK)/parasitics.done: $(OWN_DEF) $(OWN_SEQUENTIAL_LIBS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_WORK=$(POWER_WORK) OWN_RUNS= \
 		openroad -no_init -no_splash -threads 1 -exit scripts/power.tcl,$(POWER_WORK)/parasitics.log)
 	touch $@
 
-$(POWER_WORK)/%.power: $(POWER_WORK)/%.vcd.gz $(POWER_WORK)/parasitics.done scripts/power.tcl
+$(POWER_WORK)/%.power: $(POWER_WORK)/%.vcd.gz $(POWER_WORK)/parasitics.done $(OWN_SEQUENTIAL_LIBS) scripts/power.tcl
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_WORK=$(POWER_WORK) OWN_RUNS=$* OWN_SCOPE=activity_tb/bench/dut \
 		openroad -no_init -no_splash -threads 1 -exit scripts/power.tcl,$(POWER_WORK)/$*.power.log)
 

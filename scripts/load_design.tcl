@@ -8,11 +8,16 @@ proc need_file {path} {
     }
 }
 
-# Liberty of one corner (SS, TT or FF) for every threshold voltage, and the macros' single view
+# Liberty of one corner (SS, TT or FF) for every threshold voltage, and the macros' single view. The
+# sequential cells come from the copies in OWN_LIBERTY where that is set.
 proc read_corner_libraries {corner} {
     global platform macros
     foreach vt {LVT RVT SLVT} {
         foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] {
+            if {[info exists ::env(OWN_LIBERTY)] && [string match *_SEQ_* [file tail $file]]} {
+                set file $::env(OWN_LIBERTY)/[file tail $file]
+                need_file $file
+            }
             read_liberty $file
         }
     }
@@ -49,4 +54,30 @@ proc load_design {path} {
 proc standard_cell {master} {
     expr {[$master getType] ne "BLOCK" && ![$master isFiller] && ![$master isEndCap]
           && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}
+}
+
+# worst setup and hold slack of every signal port at one corner, or inf where no path is timed
+proc port_slack {port kind} {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set worst inf
+    foreach path_end [find_timing_paths $side $port -path_delay $kind -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "inf" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc write_port_slacks {table} {
+    set file [open $table w]
+    set ports 0
+    foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
+        if {$port in {clk axil_clk VDD VSS}} continue
+        set object [get_ports $port]
+        puts $file "$port [port_slack $object max] [port_slack $object min]"
+        incr ports
+    }
+    close $file
+    return $ports
 }

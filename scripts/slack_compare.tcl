@@ -1,6 +1,6 @@
-# The views must give a top the slack that the flat block gives at every port, in setup and hold, within
-# the limit. A port that only one side times fails too.
-lassign $argv work limit
+# Two sides must give every port the same setup and hold slack at each corner, within the limit. A port
+# that only one side times fails too.
+lassign $argv label work limit corners reference other
 set failures 0
 
 proc read_table {path} {
@@ -21,42 +21,46 @@ proc read_table {path} {
     return $table
 }
 
-foreach corner {SS TT FF} {
-    set flat [read_table $work/${corner}_flat.txt]
-    set view [read_table $work/${corner}_view.txt]
+foreach corner $corners {
+    set expected [read_table $work/${corner}_$reference.txt]
+    set measured [read_table $work/${corner}_$other.txt]
     set worst 0.0
     set where ""
     set compared 0
-    dict for {port slacks} $flat {
-        if {![dict exists $view $port]} {
-            puts "FAIL $corner: $port is missing from the view"
+    dict for {port slacks} $expected {
+        if {![dict exists $measured $port]} {
+            puts "FAIL $corner: $port is missing from the $other side"
             incr failures
             continue
         }
-        foreach kind {setup hold} flat_slack $slacks view_slack [dict get $view $port] {
-            set open [lmap slack [list $flat_slack $view_slack] {expr {$slack eq "inf"}}]
+        foreach kind {setup hold} expected_slack $slacks measured_slack [dict get $measured $port] {
+            set open [lmap slack [list $expected_slack $measured_slack] {expr {$slack eq "inf"}}]
             if {$open eq {1 1}} continue
             if {1 in $open} {
-                puts "FAIL $corner: $kind at $port is timed on one side only ($flat_slack flat, $view_slack view)"
+                puts "FAIL $corner: $kind at $port is timed on one side only ($expected_slack $reference, $measured_slack $other)"
                 incr failures
                 continue
             }
             incr compared
-            set gap [expr {$view_slack - $flat_slack}]
+            set gap [expr {$measured_slack - $expected_slack}]
             if {abs($gap) > abs($worst)} {
                 set worst $gap
                 set where "$kind at $port"
             }
         }
     }
-    puts [format "views_match %s: %d port checks, largest gap %+.2f ps (%s), limit %.1f ps" \
-        $corner $compared $worst $where $limit]
+    if {$compared == 0} {
+        puts "FAIL $label $corner: no port is timed on either side"
+        incr failures
+    }
+    puts [format "%s %s: %d port checks, largest gap %+.2f ps (%s), limit %.1f ps" \
+        $label $corner $compared $worst $where $limit]
     if {abs($worst) > $limit} {
-        puts "FAIL views_match $corner"
+        puts "FAIL $label $corner"
         incr failures
     }
 }
 if {$failures == 0} {
-    puts "PASS views_match"
+    puts "PASS $label"
 }
 exit [expr {$failures > 0}]

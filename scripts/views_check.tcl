@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] load_design.tcl]
 
+set ::views_mode $::env(OWN_MODE)
 set corner $::env(OWN_CORNER)
 set side $::env(OWN_VIEW_SIDE)
-set table $::env(OWN_WORK)/${corner}_$side.txt
+set table $::env(OWN_WORK)/${::views_mode}_${corner}_$side.txt
 file mkdir $::env(OWN_WORK)
 
 if {$side eq "flat"} {
@@ -12,8 +13,8 @@ if {$side eq "flat"} {
     need_file $::env(OWN_SPEF)
     read_spef $::env(OWN_SPEF)
 } else {
-    # a top that holds nothing but the block, read from its abstract and its functional timing view
-    set view $::env(OWN_VIEWS)/csi_engine_$corner.lib
+    # a top that holds nothing but the block, read from its abstract and the mode's timing view
+    set view $::env(OWN_VIEWS)/csi_engine[expr {$::views_mode eq "shift" ? "_shift" : ""}]_$corner.lib
     need_file $view
     need_file $::env(OWN_VIEWS)/csi_engine.lef
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -32,7 +33,7 @@ if {$side eq "flat"} {
         lappend names $name
         lappend declarations "  $direction $range$name;"
     }
-    set top $::env(OWN_WORK)/top_$corner.v
+    set top $::env(OWN_WORK)/top_${::views_mode}_$corner.v
     set file [open $top w]
     puts $file "module top ([join $names {, }]);"
     puts $file [join $declarations \n]
@@ -44,26 +45,5 @@ if {$side eq "flat"} {
 }
 read_sdc [file join [file dirname [info script]] views_ports.sdc]
 
-# worst setup and hold slack of every signal port, or inf where no path is timed
-proc port_slack {port kind} {
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set worst inf
-    foreach path_end [find_timing_paths $side $port -path_delay $kind -group_path_count 1] {
-        set slack [get_property $path_end slack]
-        if {$worst eq "inf" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-set file [open $table w]
-set ports 0
-foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
-    if {$port in {clk axil_clk VDD VSS}} continue
-    set object [get_ports $port]
-    puts $file "$port [port_slack $object max] [port_slack $object min]"
-    incr ports
-}
-close $file
-puts "views_check $corner $side: $ports ports timed into $table"
+set ports [write_port_slacks $table]
+puts "views_check $::views_mode $corner $side: $ports ports timed into $table"

@@ -1,12 +1,14 @@
-# a chip-level budget of the block's ports in functional mode, the same for the flat block and for its
-# views: every port at the clock edge, the specification's uncertainty and the constraints' on-chip variation
+# a chip-level budget of the block's ports in the mode that views_mode names, the same for the flat block
+# and for its views: every port at the clock edge, the specification's uncertainty and the constraints'
+# on-chip variation
 
-create_clock -name clk -period 904.22 [get_ports clk]
-create_clock -name axil_clk -period 1808.44 [get_ports axil_clk]
+set shift [expr {$::views_mode eq "shift"}]
+create_clock -name clk -period [expr {$shift ? 5000 : 904.22}] [get_ports clk]
+create_clock -name axil_clk -period [expr {$shift ? 5000 : 1808.44}] [get_ports axil_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis $shift [get_ports scan_en]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
