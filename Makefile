@@ -269,11 +269,11 @@ $(OWN_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
 	{ grep -E -v $(OWN_NOISE) $(2) || true; } && exit $${status:-0}
 
-.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc
+.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc own-keepout
 
 own-checks:
 	@failed=""; \
-	for check in slvt clock-gating clock-tree scan reset-x power views handoff-sdc; do \
+	for check in slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout; do \
 		$(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -335,6 +335,12 @@ own-handoff-sdc: $(OWN_SEQUENTIAL_LIBS)
 		> $(OWN)/handoff/{}.log 2>&1 || { tail -5 $(OWN)/handoff/{}.log; exit 1; }'
 	$(call own_run,tclsh scripts/slack_compare.tcl handoff_sdc $(OWN)/handoff $(HANDOFF_LIMIT_PS) \
 		'func_SS func_FF shift_SS shift_FF' project handoff,$(OWN)/handoff/compare.log)
+
+# the committed abstract against the monitor's keep-out in the northeast corner of the frozen core
+KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE = //p' $(FLOW_CONFIG))
+
+own-keepout:
+	$(call own_run,tclsh scripts/keepout_check.tcl views/csi_engine.lef '$(FROZEN_CORE)' $(KEEPOUT_SIZE),$(OWN)/keepout.log)
 
 own-scan: $(NETLIST_MODELS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CHAIN_ORDER=$(SCAN_ORDER) OWN_CHAIN_TABLE=$(OWN)/scan/chains.hex \
