@@ -119,6 +119,8 @@ HANDOFF := $(VIEWS)/csi_engine.gds $(VIEWS)/csi_engine.v $(VIEWS)/csi_engine.spe
 
 views: route
 	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(TIMING_VIEWS) $(HANDOFF)
+	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
+	$(MAKE) --no-print-directory $(VIEWS)/csi_engine_power.rst $(VIEWS)/csi_engine_scan_chains.txt
 
 # the layout, its netlist and parasitics, and the constraints of both modes, under the block's name
 $(VIEWS)/csi_engine.%: $(FLOW_RESULTS)/6_final.%
@@ -300,6 +302,7 @@ own-clock-gating: $(OWN_SEQUENTIAL_LIBS)
 
 own-clock-tree: $(OWN_SEQUENTIAL_LIBS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=SS OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_SS.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=TT OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_TT.log)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=FF OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_FF.log)
 
 # The committed views of both modes in a top of their own against the routed block, port by port at each
@@ -378,6 +381,16 @@ $(POWER_WORK)/%.power: $(POWER_WORK)/%.vcd.gz $(POWER_WORK)/parasitics.done $(OW
 		openroad -no_init -no_splash -threads 1 -exit scripts/power.tcl,$(POWER_WORK)/$*.power.log)
 
 .PRECIOUS: $(POWER_WORK)/%.window $(POWER_WORK)/%.vcd.gz
+
+# the chain order for the tester
+$(VIEWS)/csi_engine_scan_chains.txt: $(SCAN_ORDER)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# the measured power for the hand-off, naming the commit that built it
+$(VIEWS)/csi_engine_power.rst: $(POWER_RUNS:%=$(POWER_WORK)/%.power) $(VIEWS)/csi_engine.v scripts/power_table.tcl
+	tclsh scripts/power_table.tcl $(POWER_WORK) $(VIEWS)/csi_engine.v \
+		"$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')" > $@
 
 own-power:
 	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
