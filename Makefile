@@ -234,11 +234,12 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
 
-# the sign-off and the own checks both run, and either failing fails the target
+# the sign-off and the own checks both run, and either failing fails the target; SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv
 signoff: route
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
-	status=0; signoff run $(CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS)
