@@ -1,7 +1,7 @@
 # The measured power of the routed block for the hand-off, as a table: WORK NETLIST COMMIT
 package require json
 lassign $argv work netlist commit
-set period_ns 0.90422
+set period_ns 0.904
 
 proc read_file {path} {
     if {![file exists $path]} {
@@ -51,7 +51,8 @@ puts "Power of the routed block at the typical corner (TT, 0.70 V, 25 C), from t
 puts "hand-off netlist [file tail $netlist], built at commit $commit, with extracted"
 puts "parasitics and propagated clocks. Activity comes from a four-state simulation"
 puts "of that netlist in each testbench run, annotated on every cell pin over the"
-puts "window given, in ns from the start of the run at the 904.22 ps clk period."
+puts "window given, in ns from the start of the run. The testbench rounds the clk half"
+puts "period to its 1 ps step, so clk runs at 904 ps in these runs."
 puts "Standard cells include the clock tree. Macro power is the SRAM models' own"
 puts "figure over the same window."
 puts ""
