@@ -1,142 +1,242 @@
 ===========================================
-Welshite-CSI engine: notes for integration
+Welshite-CSI engine: integration
 ===========================================
 
-The engine (``csi_engine``) is delivered as one flat ASAP7 hard macro with its
-ten SRAM macros inside. This note gives what the chip around it must provide:
-the clocks and their skew, the resets, the scan connection and the supply.
-Ports, streams and registers are specified in ``doc/interface.rst``, and the
-floorplan and clocking in ``doc/plan.rst``.
+The engine (``csi_engine``) is one flat ASAP7 hard macro, 165.888 x 112.320 um,
+with its ten SRAM macros inside. It runs on two related clocks, a 1,105.92 MHz
+core clock and a register clock of half that rate, has a synchronous reset in
+each domain, 16 scan chains and one supply. This manual gives what the chip
+around it must provide and what it can expect at the block's pins. Ports,
+streams and registers are specified in ``doc/interface.rst``, and the
+floorplan and clocking in ``doc/plan.rst``. Figures come from the routed
+layout of run route5 (``runs/route5.rst``) unless a table names another run.
+
+Hand-off set
+============
+
+``make views`` builds the whole set from a clean checkout and gathers it in
+``build/views``. The abstract and the timing views are also committed in
+``views/``, and the sign-off run checks that the committed files equal the
+rebuilt ones.
+
+.. table:: Hand-off set
+
+   ===============================  ============================================================
+   file                             content
+   ===============================  ============================================================
+   ``csi_engine.gds``               layout, with the kit's standard cells merged
+   ``csi_engine.lef``               abstract: outline, signal and supply pins, obstructions
+   ``csi_engine.v``                 routed netlist, with the scan chains and clock trees
+   ``csi_engine.def``               routed layout
+   ``csi_engine.spef``              parasitics extracted by the flow
+   ``csi_engine_func.sdc``          constraints of the functional mode, self-contained
+   ``csi_engine_shift.sdc``         constraints of the scan shift mode, self-contained
+   ``csi_engine_SS.lib``            timing view of the functional mode at SS
+   ``csi_engine_TT.lib``            timing view of the functional mode at TT
+   ``csi_engine_FF.lib``            timing view of the functional mode at FF
+   ``csi_engine_shift_SS.lib``      timing view of the scan shift mode at SS
+   ``csi_engine_shift_TT.lib``      timing view of the scan shift mode at TT
+   ``csi_engine_shift_FF.lib``      timing view of the scan shift mode at FF
+   ``csi_engine_power.rst``         measured power at full load, partial load and idle
+   ``csi_engine_scan_chains.txt``   order of every scan chain, cell by cell, with its clock
+   ===============================  ============================================================
+
+The kit's cells and SRAM macros are not part of the set. The chip reads them
+from its own copy of the ASAP7 kit, at the corners below. The kit has no
+layout for its SRAM models (``fakeram7_256x32``, ``fakeram7_128x64``), so the
+GDS holds the ten macros as empty cells, which the chip's SRAM layouts must
+fill.
+
+.. table:: Corners
+
+   ======  =======  ===========  ===========================================================
+   corner  supply   temperature  kit Liberty
+   ======  =======  ===========  ===========================================================
+   SS      0.63 V   100 C        ``asap7sc7p5t_{AO,OA,SIMPLE}_*_SS_nldm_211120``,
+                                 ``INVBUF_*_SS_nldm_220122``, ``SEQ_*_SS_nldm_220123``
+   TT      0.70 V   25 C         the same files for TT
+   FF      0.77 V   0 C          the same files for FF (``SIMPLE_*_FF_nldm_211120``, not
+                                 ``_250407``)
+   ======  =======  ===========  ===========================================================
+
+Each corner takes the LVT, RVT and SLVT files, and the SRAM models' single
+view (``fakeram7_256x32.lib``, ``fakeram7_128x64.lib``) at every corner.
 
 Outline and pins
 ================
 
 .. table:: Outline
 
-   ===================  =========================================================
+   ===================  ==========================================================
    item                 value
-   ===================  =========================================================
-   die                  165.888 x 112.320 um, core inset by 2.16 um
-   signal pins          M4 on the west and east edges, M5 on the north and south
-   keep-out             25 x 25 um in the northeast corner, no cells and M1 to M4
-                        blocked, for the chip's process and temperature monitor
-   routing inside       signals on M2 to M7; M8 and M9 carry supply only
-   supply pins          VDD and VSS, vertical M9 straps over the whole core
-   ===================  =========================================================
+   ===================  ==========================================================
+   die                  165.888 x 112.320 um (18,632.5 um²), core inset by 2.16 um
+   keep-out             25 x 25 um square in the northeast corner of the core
+                        (138.728, 85.160 to 163.728, 110.160 um) for the chip's
+                        process and temperature monitor
+   rows                 from y = 2.160 um, 0.270 um high, sites 0.054 um wide
+   routing inside       signals on M2 to M7, supply on M1 to M9
+   supply pins          VDD and VSS, vertical M9 straps over the core
+   ===================  ==========================================================
 
-The channel stream enters on the west edge, the report stream leaves on the
-east edge, and the AXI4-Lite port, both clocks and both resets sit on the
-south edge. ``clk`` is at the middle of the south edge. The scan ports sit on
-the north edge, west of the keep-out.
+Signal pins sit on M4 on the west and east edges and on M5 on the north and
+south edges. Positions run from the die's lower left corner. The abstract
+marks ``clk`` and ``axil_clk`` as clock pins. Each budget is the share of the
+cycle that the chip may use outside the block, counted from the mean clock
+arrival at the block's registers (Clocks, below).
 
-Views
-=====
+.. table:: Signal pins by side
 
-The views for the chip stand in ``views/`` and are rebuilt from the routed
-layout by ``make views``. The sign-off run checks that the committed views
-equal the rebuilt ones.
+   =====  =====  ==============================================  ===================  ==========  ===================
+   side   layer  ports                                           position (um)        clock       budget (ps)
+   =====  =====  ==============================================  ===================  ==========  ===================
+   west   M4     ``s_chan_tdata[95:0]``, ``s_chan_tuser[1:0]``,  y 44.748 to 67.500   clk         360
+                 ``s_chan_tlast``, ``s_chan_tvalid``,
+                 ``s_chan_tready``
+   east   M4     ``m_rpt_tdata[63:0]``, ``m_rpt_tlast``,         y 2.220 to 3.468,    clk         405
+                 ``m_rpt_tvalid``, ``m_rpt_tready``              79.596 to 84.588
+   south  M5     ``clk``                                         x 82.956             clock root
+   south  M5     ``axil_clk``                                    x 70.284             clock root
+   south  M5     ``rst_n``                                       x 55.500             clk         360
+   south  M5     ``axil_rst_n``                                  x 64.332             axil_clk    990
+   south  M5     ``s_axil_*``, ``irq``                           x 50.412 to 88.620   axil_clk    990
+   north  M5     ``scan_en``                                     x 91.596             not timed
+   north  M5     ``scan_in[15:0]``, ``scan_out[15:0]``           x 50.412 to 137.580  clk         452, in shift 2,000
+   =====  =====  ==============================================  ===================  ==========  ===================
 
-.. table:: Views
-
-   ============================  ================================================================
-   file                          content
-   ============================  ================================================================
-   ``csi_engine.lef``            abstract: outline, signal pins, M9 supply pins, and every layer
-                                 in use blocked over the die
-   ``csi_engine_SS.lib``         timing view at the slow corner (0.63 V, 100 C)
-   ``csi_engine_TT.lib``         timing view at the typical corner (0.70 V, 25 C)
-   ``csi_engine_FF.lib``         timing view at the fast corner (0.77 V, 0 C)
-   ``csi_engine_shift_*.lib``    timing views of the scan shift mode at the same three corners
-   ============================  ================================================================
-
-Each timing view is written in a session with its mode and corner alone,
-because with several corners loaded the fast view takes the slow
-clock-to-output delays. The views come from the mode's constraints and the
-routed parasitics, with the clock trees propagated, so their arcs include the
-insertion delay below. The constraints' input drivers are left out, because
-the chip supplies its own; with them, every arc would carry the delay of the
-assumed driver. The functional views hold ``scan_en`` at 0. The shift views
-come from the shift-mode constraints, with ``scan_en`` at 1 and the 200 MHz
-test clock on both clock pins, and time the chains from ``scan_in`` to
-``scan_out``.
-
-The views carry no on-chip variation in their delay arcs, while their setup
-and hold arcs already hold it. The chip must derate the block's instance as it
-derates its own cells (5% late and early in the block's constraints): without
-that, clock-to-output arcs read up to 35 ps short at SS and 18 ps at FF. With
-it, a top that holds only the block gives every port the slack of the flat
-routed block to within 1.3 ps at SS, TT and FF (``make own-views``,
-``doc/verification.rst``).
-
-``make views`` also gathers the rest of the hand-off in ``build/views``, under
-the block's name: the GDS, the DEF, the routed netlist, the parasitics
-extracted by the flow, and the constraints of both modes. These are build
-products and are not committed. The constraints count each port budget from
-the mean clock arrival at the registers behind the ports, which they take
-from the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), so a
-flat timing run at chip level needs that helper too.
+Bits 24 to 37 of ``m_rpt_tdata`` sit at the foot of the east edge, the rest of
+the report stream just below the keep-out. An input budget is the latest
+arrival of the chip's data at the pin after the clock edge, and an output
+budget is the time that the chip's path from the pin to its register, setup
+included, may take. Every budget has a minimum of 0 ps, so the chip may change
+an input from the clock edge on and must capture an output with no hold
+requirement beyond the edge. In the shift mode the functional ports keep
+these budgets and the scan ports get the tester's 2,000 ps. Every port is
+closed with 27 ps of setup and 8 ps of hold uncertainty on its own clock.
 
 Clocks
 ======
 
 ``axil_clk`` is ``clk`` divided by two in the chip's clock generator, with its
-rising edges aligned to every other rising edge of ``clk``. The two clocks are
-timed together inside the block, so the chip must keep the skew between the
-``clk`` and ``axil_clk`` pins within 10 ps in either direction. The block's
-constraints add these 10 ps to the uncertainty of every path between the two
-clocks.
+rising edges aligned to every other rising edge of ``clk``. Paths between the
+two domains inside the block are timed as synchronous, so the chip must keep
+the arrival of the two clocks at the block's pins within 10 ps of each other
+in either direction, in both modes. The block's constraints add these 10 ps
+to the uncertainty of the paths between the clocks (37 ps setup, 18 ps hold).
+The timing views do not contain those paths, so the chip must check the
+10 ps on its own clock generator. The block was closed with 27 ps of setup
+and 8 ps of hold uncertainty on each clock, the specification's figures, and
+the jitter of the clocks at the pins must stay within them.
 
-Inside the block the two clock trees are balanced against each other at the
-registers that exchange data between the domains. The tree of ``axil_clk``,
-which has about 200 registers against some 6,400 on ``clk``, gets buffers at
-its root for that, so both pins see about the same insertion delay.
+Inside the block the two trees are balanced against each other. The tree of
+``axil_clk``, with 211 registers against 6,492 on ``clk``, has buffers at its
+root so that both pins see about the same insertion delay. The table holds
+for the BUFx2 driver that the block's constraints place on each clock pin.
 
-.. table:: Insertion delay from the clock pins to the registers, run route3
+.. table:: Insertion delay from the clock pins to the registers, run route5
 
-   =========  ==========================  ==========================
-   clock      slow corner (ps)            fast corner (ps)
-   =========  ==========================  ==========================
-   clk        268.9 to 307.2, mean 293.6  148.2 to 172.1, mean 164.1
-   axil_clk   287.8 to 292.8, mean 290.4  161.8 to 166.6, mean 163.3
-   =========  ==========================  ==========================
+   =========  ==========================  ==========================  ==========================
+   clock      SS (ps)                     TT (ps)                     FF (ps)
+   =========  ==========================  ==========================  ==========================
+   clk        268.9 to 307.0, mean 293.5  192.4 to 220.9, mean 211.4  148.2 to 171.9, mean 164.0
+   axil_clk   287.8 to 292.7, mean 290.3  208.3 to 212.3, mean 210.0  161.7 to 166.6, mean 163.2
+   =========  ==========================  ==========================  ==========================
 
-Port budgets in the constraints count from the mean clock arrival at the
-registers, so the chip sees the channel stream, the report stream and the
-AXI4-Lite port at the budgets of ``doc/plan.rst`` with respect to that mean
-arrival.
+The port budgets count from the mean at each corner. The timing views carry
+the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on both clock pins, which follow the slew at the pin, so a chip that
+times the block with the views balances its tree at every corner without a
+number from this table.
 
 Resets
 ======
 
-``rst_n`` and ``axil_rst_n`` are synchronous and active low. Each must come
-from a register of the chip's reset controller on its own clock. A core reset
-alone can cut a report short, and such a report ends without TLAST, so the
-report encoder that takes ``m_rpt_*`` must be reset by the same ``rst_n``, to
-drop the partial report with the engine.
+``rst_n`` and ``axil_rst_n`` are synchronous and active low, each sampled by a
+two-stage pipeline on its own clock. Each must come from a register of the
+chip's reset controller on that clock, and each clock must run while its
+reset is asserted. ``scan_en`` must be held at 0 while a reset is asserted,
+because the reset reaches the flip-flops through their data inputs, which the
+scan multiplexers bypass in shift.
+
+From an unknown state, the block was simulated with both resets low together
+for 16 ``clk`` cycles with both clocks running, released together before a
+rising edge of ``axil_clk`` (``make own-reset-x``). No other power-up sequence
+was simulated from an unknown state. Each reset alone, in the middle of
+traffic, is tested by the testbench on the RTL and on the netlists.
+
+.. table:: Each reset alone
+
+   ===============  ================================================  ================================================
+   reset            effect in the block                               what the chip must do
+   ===============  ================================================  ================================================
+   ``rst_n``        The search is abandoned, and the channel store,   Reset the report encoder that takes ``m_rpt_*``
+                    the ranker and the report buffer are emptied.     with the same ``rst_n``, since a report cut
+                    ``s_chan_tready`` and ``m_rpt_tvalid`` are low    short ends without TLAST. Restart the channel
+                    from edge 1. REPORT_COUNT and DISCARD_COUNT       source at a pair start after the release,
+                    clear. The committed configuration,               because beats offered during the reset are not
+                    CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS     taken.
+                    sticky bits are kept.
+   ``axil_rst_n``   Every register returns to its reset value, so     Reset the AXI4-Lite master with it, since a
+                    the engine is disabled and no configuration is    transfer in flight is lost. The ready and valid
+                    committed. A search in progress finishes and      outputs are low from edge 1, and a request is
+                    reports. ``irq`` falls.                           taken from edge 4 after the release. Commit a
+                                                                      configuration again before the channel stream
+                                                                      resumes.
+   ===============  ================================================  ================================================
+
+The latencies of both resets are tabled in ``doc/interface.rst``.
 
 Scan
 ====
 
 In scan shift the chip's clock generator bypasses its divider, so that
 ``clk`` and ``axil_clk`` carry the same test clock of at most 200 MHz, and
-``scan_en`` is held at 1. The block has 16 chains, ``scan_in[n]`` to
-``scan_out[n]``, balanced to within one flip-flop. A chain that passes from
-one clock domain to the other goes through a lock-up latch. The tester keeps
-2 ns of each 5 ns shift cycle outside the block. In functional mode
-``scan_en`` must be held at 0.
+``scan_en`` is held at 1 with both resets held high. The 10 ps pin skew of the
+previous section holds in shift too. In functional mode ``scan_en`` must be
+held at 0. Each mode's constraints hold ``scan_en`` constant, so its change
+between shift and capture is not timed, and the chip must change it only
+while both clocks are stopped. The tester keeps 2 ns of each 5 ns shift cycle
+outside the block for ``scan_in`` and ``scan_out``. The channel and A-block
+SRAM macros are disabled while ``scan_en`` is high.
 
-Supply
-======
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flip-flops have
+inverted outputs, so a chain with an odd number of them returns each bit
+inverted.
 
-The block has one supply, VDD at the kit's nominal 0.7 V (0.63 V at the slow
-corner), and ground VSS, both on the M9 straps. M9 straps of 1.6 um pair VDD
-and VSS with a pitch of 21.6 um, VSS at 7.56 um and VDD at 10.76 um from the
-die's west edge plus multiples of 21.6 um.
+.. table:: Scan chains, run route5
 
-The static drop is judged with the chip's bumps above the straps. Each rail's
-bumps stand 43.2 um apart in x, on every second strap of that rail, and
-50 um apart in y, so that a VDD and a VSS bump alternate along each bump row.
-Each bump is taken to feed its strap over a 16 um pad.
+   ==========================  ==========  =========  ===================================
+   chains                      flip-flops  inverting  note
+   ==========================  ==========  =========  ===================================
+   0 to 2, 4 to 6, 8 to 10,    418         no
+   12 to 14
+   3, 7, 11                    419         yes
+   15                          419         yes        one lock-up latch (DLLx1), on
+                                                      ``clk``, where the chain passes
+                                                      from ``clk`` to ``axil_clk``; its
+                                                      last 211 flip-flops and
+                                                      ``scan_out[15]`` are on
+                                                      ``axil_clk``
+   ==========================  ==========  =========  ===================================
+
+``csi_engine_scan_chains.txt`` is tab-separated with a header line (chain,
+position, instance, clock). Position 0 is the cell next to ``scan_in``.
+Instance names keep the netlist's escaped brackets. Chain 15 lists 420
+entries, since the lock-up latch is one of them.
+
+Power
+=====
+
+The block has one supply, VDD at the kit's nominal 0.70 V, and ground VSS.
+Both are reached only through the M9 straps, 1.6 um wide, which run from
+y = 2.151 to 110.169 um. There are 15 straps of each net, VSS at 7.56 um and
+VDD at 10.76 um from the die's west edge plus multiples of 10.8 um.
+
+The static drop assumes the chip's bumps above the straps. Each rail's bumps
+stand 43.2 um apart in x, on every fourth strap of that rail, and 50 um apart
+in y, so that a VDD and a VSS bump alternate along each bump row. Each bump is
+modelled as three ideal sources on its strap, 6 um apart in y, under a 16 um
+pad.
 
 .. table:: Bump positions, um from the die's lower left corner
 
@@ -147,6 +247,116 @@ Each bump is taken to feed its strap over a 16 um pad.
    VSS   29.16, 72.36, 115.56, 158.76       31.16, 81.16
    ====  =================================  ============
 
-The block's own static drop at these bumps is 2.30% of VDD (run route3). The
-chip's drop from its supply to the bumps adds to it, so the chip budget for
-that drop is the specification's 3% less the block's share, 0.70%.
+In the sign-off's workload at TT (0.70 V), the block's own static drop at
+these bumps is 16.0 mV on VSS (2.29%) and 13.3 mV on VDD (1.91%), run route5.
+The specification allows 3% from the supply to the cells, so the chip's drop
+from its supply to the bumps must stay within the remaining 0.71%.
+
+.. table:: Measured power at TT, run route5
+
+   ====================================  ===========  ==============  =================
+   load                                  cells (mW)   of which clock  SRAM model (mW)
+   ====================================  ===========  ==============  =================
+   full, sustained 8-port search         12.56        2.32            7.86
+   partial, 4-port points at rank 1      5.29         1.46            4.84
+   idle, enabled with no report pending  1.40         0.98            1.29
+   ====================================  ===========  ==============  =================
+
+The figures are read from the routed netlist with extracted parasitics and
+the activity of a four-state simulation of each testbench run over 20,000
+core cycles, without glitches. ``csi_engine_power.rst`` gives the window of
+each and the commit that built it. The SRAM column is the kit models' own
+figure. For the supply and the IR drop the specification assumes 1.5 mW for
+each SRAM that a search accesses, and a search accesses all ten. With that,
+the sign-off's workload power at TT is 33.6 mW over the whole workload run,
+12.5 mW of standard cells and 21.1 mW of SRAMs (run route5).
+
+Keep-out
+========
+
+The 25 x 25 um square in the northeast corner holds no cell and no wire of
+the block on M1 to M4. The abstract leaves open, on M1 to M4 and on the
+implant layers LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP, the rectangle from
+(138.728, 85.160) to the die's corner (165.888, 112.320). That is the square
+and the 2.16 um strips between it and the die's north and east edges, through
+which the chip reaches the monitor on M1 to M4. The block's M5 to M9 wires and
+straps cross the square and are obstructed in the abstract, so the monitor
+must keep to M1 to M4, and its supply must enter on M1 to M4 from the north
+or east. The M1 and M2 rails of the rows from y = 85.320 to 109.890 um end at
+x = 138.710 um, 18 nm west of the square, and the VDD rail at y = 85.050 um
+runs 0.1 um south of it. ``make own-keepout`` checks the committed abstract
+against the square.
+
+Timing views
+============
+
+Each timing view is written in a session with its mode and corner alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output delays. The views come from the mode's constraints and the
+routed parasitics with the trees propagated, so their arcs include the
+insertion delay above. The constraints' input drivers are left out, because
+the chip supplies its own. The functional views hold ``scan_en`` at 0 and the
+shift views at 1, with the 200 MHz test clock on both clock pins.
+
+The views carry no on-chip variation in their delay arcs, while their setup
+and hold arcs already hold it. The chip must derate the block's instance with
+``set_timing_derate -cell_delay`` 0.95 early and 1.05 late, whatever its own
+derate, and not with ``-cell_check``. Without the derate, clock-to-output arcs
+read up to 35 ps short at SS and 18 ps at FF (route4). With it, a top that
+holds only the block gives every port the slack of the flat routed block to
+within 1.27 ps at SS, TT and FF in both modes (``make own-views``, run
+route5).
+
+Constraints
+===========
+
+``csi_engine_func.sdc`` and ``csi_engine_shift.sdc`` are the block's
+constraints as the timer reads them on the routed layout, written back out.
+They name no file outside the hand-off set and time the block alone. They set
+the clocks on the block's pins, the propagated trees, the uncertainties, the
+5% derate (10% on the SRAM macros, whose views are typical only), the case of
+``scan_en``, a BUFx2 driver on every input and 4 fF on every output. Each
+port budget is given against the clock arrival at one register whose arrival
+lies near the mean at each corner (``-reference_pin``).
+
+.. table:: Reference registers of the port budgets
+
+   ==========  ==================================================
+   clock       register clock pin
+   ==========  ==================================================
+   clk         ``u_gram.g_pair[1].im_high[1][13]$_DFFE_PP_/CLK``
+   axil_clk    ``u_regs.write_data_q[16]$_DFF_P_/CLK``
+   ==========  ==================================================
+
+Read with the hand-off DEF and parasitics alone, they give every port the
+slack of the project's own constraints to within 1.44 ps at SS and FF
+in both modes (``make own-handoff-sdc``, run route5). They were not compared
+at TT. At chip level, keep their uncertainties, derates and the case of
+``scan_en`` on the block's instance, and replace their clocks, port delays,
+drivers and loads with the chip's own.
+
+The kit's clock gate (ICGx1) carries its clock arc only when ``ENA + !ENA *
+SE`` holds. OpenSTA takes that condition as false with ``scan_en`` held at 1,
+so no clock passes the gates in the shift mode and most of the block goes
+untimed. The sign-off command and the own checks read the kit's sequential
+Liberty with the line ``when : "(ENA) + (!ENA * SE)";`` deleted from each
+``asap7sc7p5t_SEQ_*_nldm_220123.lib``, and a chip that times the shift mode
+flat in OpenSTA must do the same.
+
+Not checked at chip level
+=========================
+
+* No chip-level top has read the abstract, the views or the constraints. The
+  own checks read them in a top that holds only the block, each view in a
+  session of its own corner, not as a multi-corner set.
+* Capture in scan test, the change of ``scan_en``, and the test coverage of
+  the chains are not timed or simulated. The shift mode is timed and
+  simulated for shift only.
+* The monitor's fit in the keep-out is checked against the abstract alone. No
+  monitor layout was placed there or checked for DRC.
+* The IR-drop figure assumes the bump pattern above and the specification's
+  SRAM power. It leaves out the chip's own drop and any dynamic drop.
+* Power is measured at TT only, without glitches, over one window of each
+  run.
+* The GDS was checked by the sign-off's DRC and LVS with the SRAM macros as
+  empty cells. ASAP7 has no antenna rules, so antennas are not checked.

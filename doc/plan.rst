@@ -467,7 +467,14 @@ Floorplan
 The outline is 3:2, wider than tall. Its core area is the cell area after the
 scan swap, with tap cells, divided by 0.54, plus the ten macros, their halos
 and the 25 x 25 um keep-out. The macros take 3,530 um² (eight of 8.36 x 42 um
-and two of 16.72 x 21.6 um).
+and two of 16.72 x 21.6 um). Die heights come in steps of the least common
+multiple of the row height and the M4 pitch (2.16 um), so that the macro pins
+stay on track, and the width is the narrowest that holds the cells at that
+utilization. On the netlist of the RTL freeze this gives a die of
+165.888 x 112.320 um and a core inset by 2.16 um. That outline is frozen: the
+flow takes the die and core as fixed settings, so a later netlist moves
+neither the outline nor the macros, and ``make outline`` runs the sizing again
+on the current netlist and prints what it would give.
 
 Data flows west to east. The eight channel macros form a four-column, two-row
 array against the west edge, point 0 in the north row and point 1 in the south

@@ -2,15 +2,15 @@
 Welshite-CSI engine: the project's checks
 ==========================================
 
-The engine is signed off by the ``signoff`` command together with seven checks
+The engine is signed off by the ``signoff`` command together with nine checks
 of its own. They cover the targets of the specification that the command does
 not measure: the SLVT share, clock gating, idle and partial-load power, the
-clock tree, the scan chains, the state of the control outputs after reset and
-the timing views that go to the chip.
+clock tree, the scan chains, the state of the control outputs after reset, and
+the timing views, constraints and abstract that go to the chip.
 Each check is a script under ``scripts/`` with a make target of its own, and
 prints its figure and one ``PASS`` or ``FAIL`` line against its limit. A check
 that cannot read its input, or finds nothing to judge, fails. ``make
-own-checks`` runs all seven and fails when any of them fails.
+own-checks`` runs all nine and fails when any of them fails.
 
 The checks read the routed layout (``6_final.def`` and ``6_final.v``) when it
 exists, and the placed one (``3_place.def`` and ``3_place.v``) otherwise.
@@ -18,6 +18,13 @@ OpenROAD reads the layouts as DEF. The netlist simulations use the kit's cell
 models from the platform's ``verilog/stdcell`` folder, repeated under
 ``build/own/cells`` for the LVT and SLVT names, and the SRAM models in
 ``sim/``. Build products go to ``build/own/``.
+
+The timing checks read the kit's Liberty at one corner a session. The kit's
+clock gate (ICGx1) carries its clock arc only when ``ENA + !ENA * SE`` holds,
+which OpenSTA takes as false with ``scan_en`` held at 1, so that no clock
+would pass a gate in the shift mode. The checks therefore read copies of the
+sequential Liberty in ``build/own/liberty`` with that line deleted. Nothing
+else in the copies differs.
 
 .. table:: Checks
 
@@ -36,7 +43,12 @@ models from the platform's ``verilog/stdcell`` folder, repeated under
    reset from X       ``own-reset-x``         ``reset_x_tb.sv``                           no unknown control
                                                                                           output
    timing views       ``own-views``           ``views_check.tcl``,                        2 ps from the flat
-                                              ``views_compare.tcl``                       block at every port
+                                              ``slack_compare.tcl``                       block at every port
+   hand-off           ``own-handoff-sdc``     ``handoff_sdc_check.tcl``,                  2 ps from the project's
+   constraints                                ``slack_compare.tcl``                       constraints at every
+                                                                                          port
+   keep-out           ``own-keepout``         ``keepout_check.tcl``                       square open on M1 to M4
+                                                                                          in the abstract
    =================  ======================  ==========================================  ======================
 
 SLVT share
@@ -149,14 +161,35 @@ Timing views
 ============
 
 ``views_check.tcl`` times the routed block flat, with the flow's parasitics,
-and a top that holds only the block, read from the committed abstract and
-functional timing view, in sessions of their own at SS, TT and FF. Both get
-the same budget in ``views_ports.sdc``: every port at its clock's edge, the
-specified uncertainty and the constraints' 5% derate. ``views_compare.tcl``
-fails when the worst setup or hold slack of any port differs by more than
-2 ps between the two, or when only one of them times a port. The shift views
-are not compared: with ``scan_en`` held at 1, OpenSTA passes no clock edge
-through the clock gates, so the flat block has no timed path to compare with.
+and a top that holds only the block, read from the committed abstract and the
+mode's timing view, in sessions of their own for each mode at SS, TT and FF.
+Both get the same budget in ``views_ports.sdc``: every port at its clock's
+edge, the specified uncertainty and the constraints' 5% derate, with
+``scan_en`` at 0 and the core clock period in the functional mode, and at 1
+with the 5 ns test clock in the shift mode. ``slack_compare.tcl`` fails when
+the worst setup or hold slack of any port differs by more than 2 ps between
+the two, or when only one of them times a port, or when no port is timed.
+
+Hand-off constraints
+====================
+
+``handoff_sdc_check.tcl`` times the routed block in each mode at SS and FF,
+once with the project's constraints on the routed DEF and once with the
+hand-off constraints on the hand-off DEF and parasitics of ``build/views``,
+each in a session of its own. It fails at once when a hand-off file reads a
+file or the environment. ``slack_compare.tcl`` then fails when any port's
+worst setup or hold slack differs by more than 2 ps. The hand-off files name
+one reference register for all corners, where a session of the project's
+constraints takes the register nearest the mean arrival at its own corner,
+so the two may differ by a picosecond or two.
+
+Keep-out
+========
+
+``keepout_check.tcl`` reads the committed abstract and fails when an
+obstruction on M1 to M4 or on one of the six implant layers covers the 25 um
+square in the northeast corner of the frozen core, or when a routing layer
+from M1 to M9 has no obstruction at all.
 
 Results
 =======
@@ -166,35 +199,48 @@ Results
    ======================  ==============================================  =================================
    figure                  value                                           run
    ======================  ==============================================  =================================
-   SLVT share              6.1% (3,116 of 51,265 standard cells)           route4
+   SLVT share              6.1% (3,116 of 51,265 standard cells)           route5
    SLVT share              19.5% (8,411 of 43,146)                         its synthesized netlist
-   clock-gated flip-flops  98.2% (6,571 of 6,692), both netlists           route4
-   full-load power         12.57 mW standard cells, macros 7.86 mW         route4, typical
-   partial-load power      5.30 mW, 42.1% of full load                     route4, typical
-   idle power              1.40 mW, 11.1% of full load                     route4, typical
-   clk insertion, slow     268.9 to 307.0 ps, mean 293.5, skew 38.1        route4
-   axil_clk, slow          287.8 to 292.7 ps, mean 290.3, skew 4.9         route4
-   clk insertion, fast     148.2 to 171.9 ps, mean 164.0, skew 23.7        route4
-   axil_clk, fast          161.7 to 166.6 ps, mean 163.2, skew 4.8         route4
-   clock means apart       3.2 ps slow, 0.8 ps fast                        route4
-   scan shift              16 chains of 418 to 419 flip-flops pass         route4
-   reset from X            no control output X after edge 2                both netlists of route4
-   timing views            1.24, 1.27 and 0.45 ps at SS, TT and FF         route4, 568 port checks each
+   clock-gated flip-flops  98.2% (6,571 of 6,692), both netlists           route5
+   full-load power         12.56 mW standard cells, macros 7.86 mW         route5, typical
+   partial-load power      5.29 mW, 42.1% of full load                     route5, typical
+   idle power              1.40 mW, 11.1% of full load                     route5, typical
+   clk insertion, slow     268.9 to 307.0 ps, mean 293.5, skew 38.1        route5
+   axil_clk, slow          287.8 to 292.7 ps, mean 290.3, skew 4.9         route5
+   clk insertion, typical  192.4 to 220.9 ps, mean 211.4, skew 28.5        route5
+   axil_clk, typical       208.3 to 212.3 ps, mean 210.0, skew 4.0         route5
+   clk insertion, fast     148.2 to 171.9 ps, mean 164.0, skew 23.7        route5
+   axil_clk, fast          161.7 to 166.6 ps, mean 163.2, skew 4.8         route5
+   clock means apart       3.2 ps slow, 1.3 ps typical, 0.8 ps fast        route5
+   scan shift              16 chains of 418 to 419 flip-flops pass         route5
+   reset from X            no control output X after edge 2                both netlists of route5
+   timing views            1.24, 1.27 and 0.45 ps at SS, TT and FF,        route5, 568 port checks each
+                           in both modes
+   hand-off constraints    1.44 ps at SS and 0.90 ps at FF, in both        route5, 568 port checks each
+                           modes
+   keep-out                square open on M1 to M4 and the implants        route5's committed abstract
    ======================  ==============================================  =================================
 
-All checks passed on route4, the layout of route3 after leakage recovery
-(``runs/route4.rst``), in 9 minutes with four threads; the timing-view check,
-added later, took 1.5 minutes with six. Route3 itself gave
-15.3% SLVT, 12.89 mW at full load, 42.2% partial, 11.2% idle and a ``clk``
-skew of 38.3 ps (slow) and 23.9 ps (fast), the figures of route2 again. The
-first routed layout gave 15.0% SLVT, 98.2% gated flip-flops, 12.94 mW at full
-load, 42.2% partial and 10.3% idle, a ``clk`` skew of 33.0 ps (slow) and
-19.5 ps (fast), and passed scan shift and reset from X. On the placed layout
-before the clock tree, the clock-tree check failed as it must: neither clock
-had a tree, and the ``clk`` skew was 767.5 ps.
+All nine checks passed on route5, the layout of route4 rebuilt on the fixed
+outline (``runs/route5.rst``), as the last step of ``make signoff`` at commit
+0d5c7bb, which took 19 minutes with the whole sign-off. Against route4 only
+the power moved, by 0.01 mW at full load, because the checks now read the
+clock gates without their arc condition. Route4 gave the same figures
+otherwise. Route3 gave 15.3% SLVT, 12.89 mW at full load, 42.2% partial,
+11.2% idle and a ``clk`` skew of 38.3 ps (slow) and 23.9 ps (fast), the
+figures of route2 again. The first routed layout gave 15.0% SLVT, 98.2% gated
+flip-flops, 12.94 mW at full load, 42.2% partial and 10.3% idle, a ``clk``
+skew of 33.0 ps (slow) and 19.5 ps (fast), and passed scan shift and reset
+from X. On the placed layout before the clock tree, the clock-tree check
+failed as it must: neither clock had a tree, and the ``clk`` skew was
+767.5 ps.
 
 Each check was seen to fail once on a bad input, made by editing a copy in
-``build/own/bad``, and to pass again on the real one.
+``build/own/bad`` or, for the hand-off constraints, the file in
+``build/views`` for one run, and to pass again on the real one. The layout
+check of ``make ci`` compares the placed die and core with the frozen
+outline, and failed on a placed database whose die had been widened by
+0.216 um.
 
 .. table:: Checks seen to fail
 
@@ -209,6 +255,12 @@ Each check was seen to fail once on a bad input, made by editing a copy in
    reset from X      synthesized netlist without the core reset term of                m_rpt_tlast X after edge 2,
                      ``u_report_tx.tlast_q``                                           FAIL
    timing views      the slow view renamed and given as the fast one                   338 ps at FF, FAIL
+   hand-off          functional hand-off constraints with the budget of                8.75 ps at SS, FAIL
+   constraints       ``s_chan_tdata[22]`` cut from 360 to 350 ps
+   hand-off          functional hand-off constraints with a ``source`` line            reads outside itself,
+   constraints       added                                                             FAIL
+   keep-out          the abstract of route4, which blocks every layer over the die     10 layers cover the
+                                                                                       square, FAIL
    ================  ================================================================  ===========================
 
 Unit-level checks of internal activity
