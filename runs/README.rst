@@ -13,6 +13,7 @@ Runs
    route2  commit ad312f6   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
    route3  commit d5493be   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
    route4  commit 9ae8b5f   sign-off PASS   +21.1     0         +8.7        0         0    17,449      51,265
+   route5  commit 0d5c7bb   sign-off PASS   +21.1     0         +8.7        0         0    17,449      51,265
    ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -23,7 +24,9 @@ recovery on that layout, which moved 4,705 SLVT cells up and cut the
 slow-corner leakage by 44% without a change to wires or setup slack. The
 commits of place1, place2 and route1 were not recorded, since they ran on RTL
 that had not yet been committed, and their records beyond this table were not
-kept. Route1 is compared in ``route2.rst``.
+kept. Route1 is compared in ``route2.rst``. ``route5.rst`` is the closure on the
+frozen outline, now a fixed setting, which rebuilt route4's layout exactly
+and mended the hand-off.
 
 RTL freeze
 ==========
