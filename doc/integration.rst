@@ -41,7 +41,11 @@ rebuilt ones.
    ``csi_engine_scan_chains.txt``   order of every scan chain, cell by cell, with its clock
    ===============================  ============================================================
 
-The kit's cells and SRAM macros are not part of the set. The chip reads them
+``build/views`` also holds the two constraint files from which the timing
+views were written (``views_func.sdc``, ``views_shift.sdc``), which read the
+sign-off command's SDC helper, and the logs of the sessions that wrote the
+set. They are not part of the hand-off. The kit's cells and SRAM macros are
+not part of the set either. The chip reads them
 from its own copy of the ASAP7 kit, at the corners below. The kit has no
 layout for its SRAM models (``fakeram7_256x32``, ``fakeram7_128x64``), so the
 GDS holds the ten macros as empty cells, which the chip's SRAM layouts must
@@ -55,12 +59,14 @@ fill.
    SS      0.63 V   100 C        ``asap7sc7p5t_{AO,OA,SIMPLE}_*_SS_nldm_211120``,
                                  ``INVBUF_*_SS_nldm_220122``, ``SEQ_*_SS_nldm_220123``
    TT      0.70 V   25 C         the same files for TT
-   FF      0.77 V   0 C          the same files for FF (``SIMPLE_*_FF_nldm_211120``, not
-                                 ``_250407``)
+   FF      0.77 V   0 C          the same files for FF
    ======  =======  ===========  ===========================================================
 
 Each corner takes the LVT, RVT and SLVT files, and the SRAM models' single
-view (``fakeram7_256x32.lib``, ``fakeram7_128x64.lib``) at every corner.
+view (``fakeram7_256x32.lib``, ``fakeram7_128x64.lib``) at every corner. In
+the kit used here, ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz`` holds the
+library ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``, and the FF views were made
+with it.
 
 Outline and pins
 ================
@@ -113,6 +119,14 @@ an input from the clock edge on and must capture an output with no hold
 requirement beyond the edge. In the shift mode the functional ports keep
 these budgets and the scan ports get the tester's 2,000 ps. Every port is
 closed with 27 ps of setup and 8 ps of hold uncertainty on its own clock.
+``scan_out[15]`` comes from a flip-flop on ``axil_clk`` and the other scan
+outputs from flip-flops on ``clk``.
+
+``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:24]`` and
+``s_axil_wstrb[3]`` are not read inside the block, and ``s_axil_bresp[1:0]``
+and ``s_axil_rresp[1:0]`` are tied low (``doc/interface.rst``). The timing
+views carry no arc for these 17 pins or for ``scan_en``, so a chip timer
+reports them as untimed.
 
 Clocks
 ======
@@ -142,11 +156,26 @@ for the BUFx2 driver that the block's constraints place on each clock pin.
    axil_clk   287.8 to 292.7, mean 290.3  208.3 to 212.3, mean 210.0  161.7 to 166.6, mean 163.2
    =========  ==========================  ==========================  ==========================
 
-The port budgets count from the mean at each corner. The timing views carry
-the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs on both clock pins, which follow the slew at the pin, so a chip that
-times the block with the views balances its tree at every corner without a
-number from this table.
+The table gives the late arrival of the rising edge at every register clock
+pin, the SRAM macros and the lock-up latch included, with the constraints'
+5% late derate (``make own-clock-tree``). The port budgets count instead from
+the arrival at the reference register of each clock (Constraints, below),
+which lies near the mean of the flip-flops' arrivals, each taken midway
+between early and late. That mean is given below.
+
+.. table:: Clock arrival that the port budgets count from, run route5
+
+   =========  =======  =======  =======
+   clock      SS (ps)  TT (ps)  FF (ps)
+   =========  =======  =======  =======
+   clk        277.8    201.8    158.4
+   axil_clk   273.8    199.2    155.6
+   =========  =======  =======  =======
+
+The timing views carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on both clock pins, which follow the slew at the
+pin, so a chip that times the block with the views needs no number from these
+tables.
 
 Resets
 ======
@@ -158,10 +187,11 @@ reset is asserted. ``scan_en`` must be held at 0 while a reset is asserted,
 because the reset reaches the flip-flops through their data inputs, which the
 scan multiplexers bypass in shift.
 
-From an unknown state, the block was simulated with both resets low together
-for 16 ``clk`` cycles with both clocks running, released together before a
-rising edge of ``axil_clk`` (``make own-reset-x``). No other power-up sequence
-was simulated from an unknown state. Each reset alone, in the middle of
+At power-up, hold both resets low together for at least 16 ``clk`` cycles
+with both clocks running, and release them together before a rising edge of
+``axil_clk``. This is the only sequence simulated from an unknown state
+(``make own-reset-x``, run route5). A shorter assertion, or a release of one
+reset before the other at power-up, was not checked. Each reset alone, in the middle of
 traffic, is tested by the testbench on the RTL and on the netlists.
 
 .. table:: Each reset alone
@@ -195,7 +225,10 @@ In scan shift the chip's clock generator bypasses its divider, so that
 previous section holds in shift too. In functional mode ``scan_en`` must be
 held at 0. Each mode's constraints hold ``scan_en`` constant, so its change
 between shift and capture is not timed, and the chip must change it only
-while both clocks are stopped. The tester keeps 2 ns of each 5 ns shift cycle
+while both clocks are stopped. The delay of ``scan_en`` from its pin to the
+scan multiplexers and clock gates was not measured, so this manual gives no
+time that the chip must leave between a change of ``scan_en`` and the next
+clock edge. The tester keeps 2 ns of each 5 ns shift cycle
 outside the block for ``scan_in`` and ``scan_out``. The channel and A-block
 SRAM macros are disabled while ``scan_en`` is high.
 
@@ -249,8 +282,10 @@ pad.
 
 In the sign-off's workload at TT (0.70 V), the block's own static drop at
 these bumps is 16.0 mV on VSS (2.29%) and 13.3 mV on VDD (1.91%), run route5.
-The specification allows 3% from the supply to the cells, so the chip's drop
-from its supply to the bumps must stay within the remaining 0.71%.
+The specification limits the static drop to 3% per rail, which the chip and
+the block share, since their drops add. The chip's drop from its supply to
+the bumps must therefore stay within 5.0 mV (0.71%) on VSS and 7.7 mV (1.09%)
+on VDD.
 
 .. table:: Measured power at TT, run route5
 
@@ -263,13 +298,19 @@ from its supply to the bumps must stay within the remaining 0.71%.
    ====================================  ===========  ==============  =================
 
 The figures are read from the routed netlist with extracted parasitics and
-the activity of a four-state simulation of each testbench run over 20,000
-core cycles, without glitches. ``csi_engine_power.rst`` gives the window of
+the activity of a four-state simulation of each testbench run, without
+glitches. The testbench runs ``clk`` at 904 ps, 0.02% faster than specified,
+and each window covers 18,084 ns (20,005 cycles) at full and partial load and
+18,080 ns (20,000 cycles) when idle. ``csi_engine_power.rst`` gives the window of
 each and the commit that built it. The SRAM column is the kit models' own
 figure. For the supply and the IR drop the specification assumes 1.5 mW for
-each SRAM that a search accesses, and a search accesses all ten. With that,
-the sign-off's workload power at TT is 33.6 mW over the whole workload run,
-12.5 mW of standard cells and 21.1 mW of SRAMs (run route5).
+each SRAM that a search accesses, and a search accesses all ten. The sign-off
+counts each SRAM at its model's own power plus a fixed 1.357 mW on each
+``fakeram7_256x32`` and 1.184 mW on each ``fakeram7_128x64``, which lift the
+least-used instance of each macro to 1.5 mW. With them, the sign-off's
+workload power at TT is 33.6 mW over the whole workload run, 12.5 mW of
+standard cells and 21.1 mW of SRAMs, of which 13.2 mW are the additions (run
+route5).
 
 Keep-out
 ========
@@ -300,12 +341,16 @@ shift views at 1, with the 200 MHz test clock on both clock pins.
 
 The views carry no on-chip variation in their delay arcs, while their setup
 and hold arcs already hold it. The chip must derate the block's instance with
-``set_timing_derate -cell_delay`` 0.95 early and 1.05 late, whatever its own
-derate, and not with ``-cell_check``. Without the derate, clock-to-output arcs
-read up to 35 ps short at SS and 18 ps at FF (route4). With it, a top that
-holds only the block gives every port the slack of the flat routed block to
-within 1.27 ps at SS, TT and FF in both modes (``make own-views``, run
-route5).
+``set_timing_derate -cell_delay`` 0.95 early and 1.05 late, in place of its own
+derate for that instance, and not with ``-cell_check``. Without it, the chip
+reads the block's late delays 5% short and its early delays 5% long. With it,
+a top that holds only the block gives every port the slack of the flat routed
+block to within 1.27 ps at SS, TT and FF in both modes (``make own-views``,
+run route5).
+
+Each output pin has two clock-to-output groups. The group with ``sdf_cond :
+"1'b1"`` holds the early delays and the other the late ones. Only OpenSTA has
+read the views.
 
 Constraints
 ===========
@@ -331,9 +376,12 @@ lies near the mean at each corner (``-reference_pin``).
 Read with the hand-off DEF and parasitics alone, they give every port the
 slack of the project's own constraints to within 1.44 ps at SS and FF
 in both modes (``make own-handoff-sdc``, run route5). They were not compared
-at TT. At chip level, keep their uncertainties, derates and the case of
-``scan_en`` on the block's instance, and replace their clocks, port delays,
-drivers and loads with the chip's own.
+at TT. At chip level, give the chip's two clocks at the block 27 ps of setup
+and 8 ps of hold uncertainty, and 37 ps and 18 ps on paths between them.
+Derate the block's cells and nets by 0.95 early and 1.05 late, and its ten
+SRAM macros by 0.90 and 1.10. Hold ``scan_en`` at 0 in the functional mode and
+at 1 in shift. Replace the clocks, port delays, drivers and loads with the
+chip's own.
 
 The kit's clock gate (ICGx1) carries its clock arc only when ``ENA + !ENA *
 SE`` holds. OpenSTA takes that condition as false with ``scan_en`` held at 1,
@@ -358,5 +406,9 @@ Not checked at chip level
   SRAM power. It leaves out the chip's own drop and any dynamic drop.
 * Power is measured at TT only, without glitches, over one window of each
   run.
-* The GDS was checked by the sign-off's DRC and LVS with the SRAM macros as
-  empty cells. ASAP7 has no antenna rules, so antennas are not checked.
+* The sign-off's DRC ran its 258 rules on 41 of the die's 204 windows, with
+  the SRAM macros as empty cells, and did not judge 24,480 markers in 14
+  rules that the kit's stock blocks also break. ASAP7 has no LVS deck, so the
+  sign-off traced the GDS's metal and vias to the cells' pins and found no
+  short or open, but extracted no device (run route5). ASAP7 has no antenna
+  rules, so antennas are not checked.
