@@ -26,13 +26,13 @@ Findings
      - high
      - Gram entries stay unscaled; each layer's diagonal is regularized by σ²·r·P and its term is log2(d²) − log2(σ²·r·P)
      - model: pairs mixing ranks and port counts against floating-point log2 det; bench runs mixed and workload
-     - covered: model tests test_mixed_ranks_against_float and test_mixed_ports_against_float; bench runs mixed and workload pass (sign-off bench check, sign-off run route3)
+     - covered: model tests test_mixed_ranks_against_float and test_mixed_ports_against_float; bench runs mixed and workload pass (sign-off bench check, sign-off runs route3 and route5)
    * - R2
      - a core reset in mid-traffic accepts a channel beat on the edge at which the store clears, and a cut report runs into the next one
      - high
      - ready and valid forced low by the registered reset flag; pair-start bit and resynchronisation (S1); report header code; encoder shares rst_n
      - bench runs reset_core, reset_axil and framing (short and long points)
-     - covered: bench runs reset_core, reset_axil and framing pass (sign-off run route3)
+     - covered: bench runs reset_core, reset_axil and framing pass (sign-off runs route3 and route5)
    * - R3
      - the factor order [A, B] gives per-layer terms of another decoding (3.459 and 0.126 bits against 2.585 and 1.000)
      - medium
@@ -44,19 +44,19 @@ Findings
      - medium
      - figure measured with 128 B hypotheses per A; goal 16.5
      - bench run workload, FIGURE subband_hypothesis_cycles
-     - covered: bench run workload gives 16.151 cycles (sign-off run route3)
+     - covered: bench run workload gives 16.151 cycles (sign-off runs route3 and route5)
    * - R5
      - a search can start on register defaults or a half-written configuration
      - medium
      - ENABLE defaults off; COMMIT register; configuration sampled per pair (S3); report buffer decoupled from the ranker
      - bench runs reset_axil, backpressure and regs
-     - covered: bench runs reset_axil, backpressure and regs pass (sign-off run route3)
+     - covered: bench runs reset_axil, backpressure and regs pass (sign-off runs route3 and route5)
    * - R6
      - synchronous resets miss registers behind closed clock gates; the first report carries phantom entries
      - medium
      - every clock gate held open while its domain's reset is asserted
      - sign-off gatesim from random starts; the four-state reset simulation
-     - covered: sign-off gatesim passes (sign-off run route3); make own-reset-x passes on the routed netlist
+     - covered: sign-off gatesim passes (sign-off runs route3 and route5); make own-reset-x passes on the routed netlist
    * - R7
      - scan shift at clk/2 on the AXI4-Lite segment misaligns the chains
      - medium
@@ -68,7 +68,7 @@ Findings
      - medium
      - wrappers gate the macro clock on chip enable; macro power added only where the Liberty falls short of 1.5 mW per accessed macro
      - sign-off power per macro; IR-drop run with the stated sources
-     - covered: sign-off power and ir pass with the M9 bump sources of signoff/csi_engine.toml, IR drop 2.30% (sign-off run route3)
+     - covered: sign-off power and ir pass with the M9 bump sources of signoff/csi_engine.toml, IR drop 2.30% (sign-off run route3) and 2.29% (route5)
    * - R9
      - an outline sized from the synthesized area starts near 58%
      - low
@@ -86,37 +86,37 @@ Findings
      - high
      - pair-start bit in s_chan_tuser[1]; after a reset or a discarded point the store empties and waits for a pair start
      - bench run framing (slip after reset)
-     - covered: bench run framing passes (sign-off run route3)
+     - covered: bench run framing passes (sign-off runs route3 and route5)
    * - S2
      - a full store keeps accepting beats until the search starts and overwrites the waiting pair
      - high
      - s_chan_tready falls after the completing beat; a beat already accepted waits in a skid register until the last channel read
      - bench runs framing and backpressure
-     - covered: bench runs framing and backpressure pass (sign-off run route3)
+     - covered: bench runs framing and backpressure pass (sign-off runs route3 and route5)
    * - S3
      - ingest and search can use different port counts for one stored pair
      - high
      - configuration sampled at the pair-start beat and used for the pair's ingest and search
      - bench run framing (commit between the two points); no beat accepted before a commit
-     - covered: bench run framing passes (sign-off run route3)
+     - covered: bench run framing passes (sign-off runs route3 and route5)
    * - S4
      - pin skew between clk and axil_clk breaks hold on paths between the clocks
      - medium
      - integration limit of 10 ps between the pins; 10 ps added to the uncertainty of paths between the clocks
      - sign-off sdc and slack checks on the constraints
-     - covered: sign-off sdc and slack pass in both modes (sign-off run route3)
+     - covered: sign-off sdc and slack pass in both modes (sign-off runs route3 and route5)
    * - S5
      - a committed configuration may be lost by a core reset while the registers still show it
      - medium
      - committed configuration and CONFIG_VALID kept in the AXI4-Lite domain, cleared only by axil_rst_n
      - bench run reset_core (no commit after the reset)
-     - covered: bench run reset_core passes (sign-off run route3)
+     - covered: bench run reset_core passes (sign-off runs route3 and route5)
    * - S6
      - two rules disagree on whether a search may start while a report waits
      - medium
      - the report buffer is no start condition; a finished search waits for the buffer
      - bench run backpressure (commit while a report waits)
-     - covered: bench run backpressure passes (sign-off run route3)
+     - covered: bench run backpressure passes (sign-off runs route3 and route5)
 
 Budgets checked and found sound in the review: the hypothesis counts and the
 16-entry phase table, single-port macro bandwidth in every slot, the
