@@ -356,6 +356,9 @@ Not covered
   checks.
 * The scan check shifts only. Capture, and the test coverage of the chains,
   are not simulated.
+* The hand-off constraints are compared at SS and FF, not at TT, and only in
+  OpenSTA. The keep-out check reads the abstract, not a monitor placed in
+  the square.
 * The unit activity checks count reciprocal square roots, entry clocks and
   operand loads in each slot, not the cycle of each within the slot.
 * The reset check applies both resets together from X. Each reset alone, in
