@@ -4,17 +4,18 @@ Runs
 
 .. table:: Runs
 
-   ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
-   run     state            stage reached   WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  core (um2)  cells
-   ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
-   place1  not recorded     global place    -11.9     -23.3     n/a         n/a       n/a  17,170      42,500
-   place2  not recorded     detail place    +8.6      0         -12.7       n/a       n/a  17,170      44,148
-   route1  not recorded     sign-off        +26.9     0         +6.6        0         0    17,426      51,906
-   route2  commit ad312f6   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
-   route3  commit d5493be   sign-off PASS   +21.1     0         +4.6        0         0    17,449      51,265
-   route4  commit 9ae8b5f   sign-off PASS   +21.1     0         +8.7        0         0    17,449      51,265
-   route5  commit 0d5c7bb   sign-off PASS   +21.1     0         +8.7        0         0    17,449      51,265
-   ======  ===============  ==============  ========  ========  ==========  ========  ===  ==========  ======
+   ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
+   run       state           stage reached  WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  core (um2)  cells
+   ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
+   place1    not recorded    global place   -11.9     -23.3     n/a        n/a       n/a  17,170      42,500
+   place2    not recorded    detail place   +8.6      0         -12.7      n/a       n/a  17,170      44,148
+   route1    not recorded    sign-off       +26.9     0         +6.6       0         0    17,426      51,906
+   route2    commit ad312f6  sign-off PASS  +21.1     0         +4.6       0         0    17,449      51,265
+   route3    commit d5493be  sign-off PASS  +21.1     0         +4.6       0         0    17,449      51,265
+   route4    commit 9ae8b5f  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
+   route5    commit 0d5c7bb  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
+   release1  commit a16f8bc  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
+   ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
 figure with extracted parasitics. Hold is the worst corner (FF). See
@@ -26,7 +27,8 @@ commits of place1, place2 and route1 were not recorded, since they ran on RTL
 that had not yet been committed, and their records beyond this table were not
 kept. Route1 is compared in ``route2.rst``. ``route5.rst`` is the closure on the
 frozen outline, now a fixed setting, which rebuilt route4's layout exactly
-and mended the hand-off.
+and mended the hand-off, and ``release1.rst`` is release 1.0, rebuilt from a
+clean clone and passed at the sign-off's release bars.
 
 RTL freeze
 ==========
