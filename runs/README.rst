@@ -15,6 +15,7 @@ Runs
    route4    commit 9ae8b5f  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
    route5    commit 0d5c7bb  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
    release1  commit a16f8bc  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
+   release2  commit 7c6858f  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -28,7 +29,8 @@ that had not yet been committed, and their records beyond this table were not
 kept. Route1 is compared in ``route2.rst``. ``route5.rst`` is the closure on the
 frozen outline, now a fixed setting, which rebuilt route4's layout exactly
 and mended the hand-off, and ``release1.rst`` is release 1.0, rebuilt from a
-clean clone and passed at the sign-off's release bars.
+clean clone and passed at the sign-off's release bars, with release2 the same
+run repeated at the release commit.
 
 RTL freeze
 ==========

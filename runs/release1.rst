@@ -65,5 +65,17 @@ the figures of route5 exactly, so the README needs no change from route5.
 The power table of the hand-off set names commit a16f8bc and counts 20,005
 cycles in the full and partial windows at the testbench's 904 ps clock.
 
+The commits after a16f8bc change documents and records only. Commit
+7c6858f, which holds them and is release 1.0, was built once more from a fresh
+clone beside the locked limits into an empty build folder, with the release
+bars in the same run (``make signoff THREADS=8 SIGNOFF_FLAGS=--release``). It
+took 29 min 35 s, rebuilt the same routed DEF, and gave::
+
+   SIGNOFF PASS csi_engine: 30 passed; not applicable: frozen, antenna,
+   levels, faults
+   own checks passed
+
+with every own-check figure as above and the power table naming commit
+7c6858f.
+
 Not run: a chip-level top, scan capture, and the hand-off constraints at TT.
-The commits after a16f8bc change documents and records only.
