@@ -4,9 +4,25 @@ Welshite-CSI engine: interface
 
 The engine takes channel estimates for a pair of points on a 96-bit
 AXI4-Stream, searches the pair once a configuration is committed and the
-engine is enabled, and sends one report of five 64-bit beats for each pair on
-a second AXI4-Stream. Software configures it over AXI4-Lite. The numeric
-definitions are in ``doc/plan.rst``.
+engine is enabled, and sends one report for each pair on a second
+AXI4-Stream. Software configures it over AXI4-Lite. The numeric definitions
+are in ``doc/plan.rst``.
+
+Two releases share this interface. Release 1.1 adds each point's channel
+power to the report as a sixth beat, and has its own block identifier. All
+else is the same in both.
+
+.. table:: Differences between the releases
+
+   ==================  ==========================  ==========================================
+   item                release 1.0                 release 1.1
+   ==================  ==========================  ==========================================
+   report length       five beats, TLAST on beat   six beats, TLAST on beat 5
+                       4
+   beat 5              absent                      bits 63:32 point 0's channel power field,
+                                                   bits 31:0 point 1's
+   ID register         0x43534901                  0x43534902
+   ==================  ==========================  ==========================================
 
 Ports
 =====
@@ -104,8 +120,9 @@ the search finishes.
 Report stream
 =============
 
-Each pair gives one report of five beats. The transmitter keeps one report
-buffer, so a search can run while the previous report waits on m_rpt_tready.
+Each pair gives one report of five beats in release 1.0 and six in release
+1.1. The transmitter keeps one report buffer, so a search can run while the
+previous report waits on m_rpt_tready.
 A search that finishes while the buffer is still occupied waits until it is
 free, and the sequencer starts no new search until then.
 
@@ -128,13 +145,29 @@ free, and the sequencer starts no new search until then.
    1-4   53:45        B hypothesis code
    1-4   44:24        zero
    1-4   23:0         joint score (Q16.8, signed)
+   5     63:32        point 0's channel power field (release 1.1)
+   5     31:0         point 1's channel power field (release 1.1)
    ====  ===========  =========================================================
 
 Beat 1 holds the best entry. Invalid entries are all zero. TLAST is set on
-beat 4. A report that a core reset cuts short ends without TLAST, and the
+the last beat, beat 4 in release 1.0 and beat 5 in release 1.1. A report that
+a core reset cuts short ends without TLAST, and the
 report encoder downstream must share rst_n so that it drops the partial
 report. When either point has no allowed hypothesis, no slot is run and the
 report has no valid entry.
+
+A point's channel power field is its 36-bit channel power (``doc/plan.rst``,
+Point roles) shifted right by two and rounded half up, ``(power + 2) >> 2``.
+The power is at most 2^33, so the field is at most 2^31 and never saturates.
+Point A is chosen on the unrounded powers, so a report can carry two equal
+fields with either point as A (powers 8 and 9 give fields 2 and 2 with point
+1 as A). Both fields are copied in the core domain at the clock edge at which
+the search starts, the edge at which point A is chosen, because the store may
+take the next pair's beats while the search runs. The copies move into the
+report buffer with the best-four list, so each report carries the powers of
+its own pair however long it waits on m_rpt_tready and however many pairs
+arrive meanwhile. A pair whose points have no allowed hypothesis still
+reports both fields.
 
 Registers
 =========
@@ -149,7 +182,8 @@ ignored.
    ======  =============  ======  ==========  =================================================
    offset  name           access  reset       fields
    ======  =============  ======  ==========  =================================================
-   0x00    ID             RO      0x43534901  block identifier
+   0x00    ID             RO      0x43534901  block identifier (0x43534902 in release
+                                              1.1)
    0x04    CTRL           RW      0x0         bit 0 ENABLE
    0x08    COMMIT         RW      0x0         write bit 0 = 1 to commit; reads bit 0
                                               CONFIG_VALID
@@ -240,13 +274,17 @@ at which the reset pin is sampled low (assertion) or high (release).
 
 A core reset alone abandons the search, empties the channel store and the
 ranker, and drops the report buffer; a report being sent ends without TLAST.
-REPORT_COUNT and DISCARD_COUNT return to zero. The committed configuration,
+REPORT_COUNT and DISCARD_COUNT return to zero. In release 1.1 it also clears
+both copied power fields and the report buffer's power word to zero, and the
+next report carries the fields of the pair whose search starts after the
+reset. The committed configuration,
 CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS sticky bits are kept. After the
 reset the ingest waits for a pair-start beat.
 
 An AXI4-Lite reset alone returns every register to its reset value, so the
 engine is disabled and no configuration is committed. A search in progress
-finishes with its pair's configuration and its report is sent. The ingest
+finishes with its pair's configuration and its report is sent, with its power
+fields in release 1.1. The ingest
 stops accepting beats until the next commit, and a pair that is already
 complete waits for ENABLE.
 

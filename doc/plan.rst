@@ -68,6 +68,11 @@ beat of that point, as a 36-bit unsigned integer. The point with the larger
 power is point A, decoded first. Equal powers select point 0 as A. Point A is
 chosen this way for every pair, also when no slot is run.
 
+In release 1.1 the report also carries each point's power, as a 32-bit field
+``(power + 2) >> 2`` (``doc/interface.rst``, Report stream). The sums are at
+most 2^33, so the field never saturates. Point A is still chosen on the
+unrounded sums, so two equal fields can go with either point as A.
+
 Score
 -----
 
@@ -556,6 +561,9 @@ registers with a reset are held open while ``core_rst`` is high. Types are in ``
    rank_list (4 x rank_entry_t)    ranker, report    sorted list
    rpt_load, rpt_header (64)       sequencer,        move the list into the report buffer
                                    report            (only while rpt_full is low)
+   rpt_power (64)                  sequencer,        release 1.1: both points' power fields, copied
+                                   report            at the search start and cleared by core_rst;
+                                                     taken into the report buffer with rpt_load
    rpt_full                        report, seq       the report buffer is occupied
    dp_idle                         each unit, seq    no slot in flight in the unit
    status and events               core, regs        BUSY, PAIR_STORED, REPORT_PENDING levels;
