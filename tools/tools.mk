@@ -12,7 +12,7 @@ export_layout = printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(1) $(2) 
 
 # simulation: plusargs
 SIMULATOR_VERSION := $(shell poppy --version)
-simulate = poppy sim -f tb/bench.f --top csi_engine_tb --seed $(SEED) $(1)
+simulate = poppy sim -f $(BENCH_LIST) --top csi_engine_tb --seed $(SEED) $(1)
 
 # unit benches, as a command to which run.sh appends the top, the sources and the plusargs
 simulate_unit = poppy sim --timescale 1ns/1ps --seed $(SEED) --top
