@@ -32,6 +32,12 @@ FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 LAYOUT_CHECK := scripts/check_layout.tcl
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
+# the bench and the committed views; the targets of release 1.1 point these at its patched copy
+BENCH_LIST := tb/bench.f
+BENCH_FILE := tb/csi_engine_tb.sv
+BENCH_ARGS :=
+COMMITTED_VIEWS := views
+
 # A stamp holds a hash of its inputs and is rewritten only when that changes, so stages follow content.
 define stamp
 	@mkdir -p $(dir $(1))
@@ -39,7 +45,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan outline place cts route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff clean FORCE
+.PHONY: all synth floorplan outline place cts route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff signoff-1.0 clean FORCE
 
 all: synth
 
@@ -218,25 +224,36 @@ model:
 
 UNIT_BENCHES := rsqrt log2 gram tri_update scorer ranker report_tx regs sequencer sram_256x32 chan_store beam_proj
 
+UNIT_ROOT := .
+UNIT_LOGS := build/unit-logs
+
 unit:
+	@mkdir -p $(UNIT_LOGS)
 	@printf '%s\n' $(UNIT_BENCHES) | UNIT_SIMULATE='$(simulate_unit)' xargs -P $(THREADS) -I{} sh -c \
-		'if tests/unit/run.sh {} > build/unit-{}.out 2>&1; then echo "pass {}"; else echo "FAIL {}"; cat build/unit-{}.out; fi' \
-		| tee build/unit.summary
-	@echo "unit: $$(grep -c '^pass' build/unit.summary) passed, $$(grep -c '^FAIL' build/unit.summary) failed"
-	@! grep -q '^FAIL' build/unit.summary
+		'if $(UNIT_ROOT)/tests/unit/run.sh {} > $(UNIT_LOGS)/{}.out 2>&1; then echo "pass {}"; else echo "FAIL {}"; cat $(UNIT_LOGS)/{}.out; fi' \
+		| tee $(UNIT_LOGS)/summary
+	@echo "unit: $$(grep -c '^pass' $(UNIT_LOGS)/summary) passed, $$(grep -c '^FAIL' $(UNIT_LOGS)/summary) failed"
+	@! grep -q '^FAIL' $(UNIT_LOGS)/summary
 
 ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory model
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-model
+	$(MAKE) --no-print-directory eco-unit
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
 
-# the sign-off and the own checks both run, and either failing fails the target; SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv
+# Both releases: the sign-off and the own checks all run, and any failing fails the target.
+# SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record those of 1.1.
 signoff: route
+	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
+		$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; exit $$status
+
+signoff-1.0: route
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
@@ -315,7 +332,7 @@ own-views: $(OWN_SEQUENTIAL_LIBS)
 	rm -rf $(OWN)/views && mkdir -p $(OWN)/views
 	printf '%s\n' {func,shift}_{SS,TT,FF}_{flat,view} | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
 		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_VIEW_SIDE=$$3 OWN_WORK=$(OWN)/views OWN_DESIGN=$(FINAL_DEF) \
-		OWN_SPEF=$(FLOW_RESULTS)/6_final.spef OWN_VIEWS=views OWN_NETLIST=$(FLOW_RESULTS)/6_final.v \
+		OWN_SPEF=$(FLOW_RESULTS)/6_final.spef OWN_VIEWS=$(COMMITTED_VIEWS) OWN_NETLIST=$(FLOW_RESULTS)/6_final.v \
 		openroad -no_init -no_splash -threads 1 -exit scripts/views_check.tcl > $(OWN)/views/{}.log 2>&1 || \
 		{ tail -5 $(OWN)/views/{}.log; exit 1; }'
 	$(call own_run,tclsh scripts/slack_compare.tcl views_match $(OWN)/views $(VIEWS_LIMIT_PS) \
@@ -344,7 +361,7 @@ own-handoff-sdc: $(OWN_SEQUENTIAL_LIBS)
 KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE = //p' $(FLOW_CONFIG))
 
 own-keepout:
-	$(call own_run,tclsh scripts/keepout_check.tcl views/csi_engine.lef '$(FROZEN_CORE)' $(KEEPOUT_SIZE),$(OWN)/keepout.log)
+	$(call own_run,tclsh scripts/keepout_check.tcl $(COMMITTED_VIEWS)/csi_engine.lef '$(FROZEN_CORE)' $(KEEPOUT_SIZE),$(OWN)/keepout.log)
 
 own-scan: $(NETLIST_MODELS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CHAIN_ORDER=$(SCAN_ORDER) OWN_CHAIN_TABLE=$(OWN)/scan/chains.hex \
@@ -357,17 +374,17 @@ own-reset-x: $(NETLIST_MODELS)
 	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(OWN_NETLIST) scripts/reset_x_tb.sv,),$(OWN)/reset_x_$(OWN_LAYOUT).log)
 
 # power: each run's window from the bench's figures on the RTL, its activity from the netlist, three runs at a time
-$(POWER_WORK)/%.window: $(RTL) tb/csi_engine_tb.sv scripts/activity_window.tcl
+$(POWER_WORK)/%.window: $(RTL) $(BENCH_FILE) scripts/activity_window.tcl
 	mkdir -p $(dir $@)
-	$(call simulate,+test=$*) > $(POWER_WORK)/$*.rtl.log 2>&1 || { tail -5 $(POWER_WORK)/$*.rtl.log; exit 1; }
+	$(call simulate,+test=$* $(BENCH_ARGS)) > $(POWER_WORK)/$*.rtl.log 2>&1 || { tail -5 $(POWER_WORK)/$*.rtl.log; exit 1; }
 	tclsh scripts/activity_window.tcl $* $(POWER_WORK)/$*.rtl.log > $@
 
 # The dump of every cell pin runs to gigabytes, so it is compressed on its way to the disk. A run that
 # fails before it opens the dump would leave the compressor waiting, so the pipe is then closed by hand.
-$(POWER_WORK)/%.vcd.gz: $(POWER_WORK)/%.window $(OWN_NETLIST) $(NETLIST_MODELS) scripts/activity_tb.sv
+$(POWER_WORK)/%.vcd.gz: $(POWER_WORK)/%.window $(OWN_NETLIST) $(NETLIST_MODELS) $(BENCH_FILE) scripts/activity_tb.sv
 	rm -f $@.pipe && mkfifo $@.pipe && { gzip -1 < $@.pipe > $@.part & } && \
-	{ $(call simulate_netlist,activity_tb,$(NETLIST_MODELS) $(OWN_NETLIST) tb/csi_engine_tb.sv scripts/activity_tb.sv,\
-		$$(cat $<) +activity=$@.pipe) > $(POWER_WORK)/$*.gate.log 2>&1 || \
+	{ $(call simulate_netlist,activity_tb,$(NETLIST_MODELS) $(OWN_NETLIST) $(BENCH_FILE) scripts/activity_tb.sv,\
+		$$(cat $<) +activity=$@.pipe $(BENCH_ARGS)) > $(POWER_WORK)/$*.gate.log 2>&1 || \
 		{ : > $@.pipe; wait; tail -5 $(POWER_WORK)/$*.gate.log; exit 1; }; } && \
 	wait && rm $@.pipe && mv $@.part $@
 	grep "activity window" $(POWER_WORK)/$*.gate.log
@@ -396,3 +413,6 @@ $(VIEWS)/csi_engine_power.rst: $(POWER_RUNS:%=$(POWER_WORK)/%.power) $(VIEWS)/cs
 own-power:
 	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
 	tclsh scripts/power_ratio.tcl $(POWER_WORK) | tee $(POWER_WORK)/ratio.log
+
+# release 1.1
+include eco/eco.mk

@@ -12,6 +12,15 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
+# the cells that LAYOUT_HIGHLIGHT lists, one name a line, in a highlight colour
+if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+    set file [open $::env(LAYOUT_HIGHLIGHT)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        gui::highlight_inst $name 0
+    }
+    close $file
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
