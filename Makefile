@@ -36,6 +36,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 BENCH_LIST := tb/bench.f
 BENCH_FILE := tb/csi_engine_tb.sv
 BENCH_ARGS :=
+RESET_X_ARGS :=
 COMMITTED_VIEWS := views
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes, so stages follow content.
@@ -370,8 +371,8 @@ own-scan: $(NETLIST_MODELS)
 		+chains=$(OWN)/scan/chains.hex),$(OWN)/scan/shift.log)
 
 own-reset-x: $(NETLIST_MODELS)
-	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(NETLIST) scripts/reset_x_tb.sv,),$(OWN)/reset_x_synth.log)
-	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(OWN_NETLIST) scripts/reset_x_tb.sv,),$(OWN)/reset_x_$(OWN_LAYOUT).log)
+	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(NETLIST) scripts/reset_x_tb.sv,$(RESET_X_ARGS)),$(OWN)/reset_x_synth.log)
+	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(OWN_NETLIST) scripts/reset_x_tb.sv,$(RESET_X_ARGS)),$(OWN)/reset_x_$(OWN_LAYOUT).log)
 
 # power: each run's window from the bench's figures on the RTL, its activity from the netlist, three runs at a time
 $(POWER_WORK)/%.window: $(RTL) $(BENCH_FILE) scripts/activity_window.tcl

@@ -23,7 +23,11 @@ ECO_OVERRIDES = ECO_BASE_RTL="$(ECO_BASE_RTL)" ECO_BASE_NETLIST=$(ECO_BASE_NETLI
 	CONFIG=$(ECO_CONFIG) RTL="$(ECO_RTL)" NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO)/synth \
 	FLOW_WORK=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) OWN=$(ECO)/own BENCH_LIST=$(ECO)/bench.f \
 	BENCH_FILE=$(ECO_SRC)/tb/csi_engine_tb.sv BENCH_ARGS=+cases=$(ECO_SRC)/tests/cases \
-	COMMITTED_VIEWS=views/release_1_1
+	COMMITTED_VIEWS=views/release_1_1 RESET_X_ARGS=+id=43534902
+
+# The targets below are defined where make builds release 1.1 from release 1.0, not in the runs of the
+# release 1.0 targets under ECO_OVERRIDES, which would take them as rules of their own files.
+ifeq ($(NETLIST),$(ECO_BASE_NETLIST))
 
 .PHONY: eco-model eco-unit eco-tree eco-synth eco-layout eco-views eco-equivalence eco-layout-check eco-own-checks eco-signoff eco-bench eco-image eco-frozen-list
 
@@ -96,10 +100,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_FLOW)/inputs.sha256
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds > $(ECO)/final.log 2>&1 || { tail -20 $(ECO)/final.log; exit 1; }
 
-ifneq ($(ECO_DEF),$(FINAL_DEF))
 $(ECO_DEF): $(ECO_RESULTS)/6_final.odb
 	$(call export_layout,$<,$@,$(ECO_RESULTS)/6_final.v)
-endif
 
 eco-layout: route
 	$(MAKE) --no-print-directory $(ECO_DEF)
@@ -157,3 +159,5 @@ eco-frozen-list: eco-layout
 	  echo "    # that the new flip-flops enter"; \
 	  sort $(ECO_FLOW)/reports/asap7/csi_engine/base/6_eco_removed.txt | sed 's/.*/    "&",/'; \
 	  echo "]"; } > $(ECO_REMOVED)
+
+endif

@@ -627,6 +627,30 @@ if {$power_layers ne "M8 M9"} {
     incr layer_faults
 }
 set signal_range {}
+# Layers of a routed net's wire segments and patches. A path that starts on a pin and goes straight into a
+# via is no wire on the pin's layer.
+proc wire_layers {wire} {
+    set layers [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            set layer [[$decoder getLayer] getName]
+            if {$previous ne "" && [lindex $previous 0] eq $layer && [lindex $previous 1] ne $point} {
+                dict set layers $layer 1
+            }
+            set previous [list $layer $point]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            dict set layers [[$decoder getLayer] getName] 1
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set previous ""
+        }
+    }
+    dict keys $layers
+}
+
 set top [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
 set bottom [[$tech findLayer [setting MIN_ROUTING_LAYER]] getRoutingLevel]
 foreach net [$block getNets] {
@@ -634,11 +658,10 @@ foreach net [$block getNets] {
     if {!$supply} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {[$shape isVia]} continue
-                set level [[$shape getTechLayer] getRoutingLevel]
+            foreach layer [wire_layers $wire] {
+                set level [[$tech findLayer $layer] getRoutingLevel]
                 if {$level > $top || $level < $bottom} {
-                    fail "layers: net [$net getName] has wire on [[$shape getTechLayer] getName]"
+                    fail "layers: net [$net getName] has wire on $layer"
                     incr layer_faults
                     break
                 }

@@ -3,7 +3,9 @@
 module reset_x_tb;
 
   localparam real PERIOD_NS = 0.90422;
-  localparam logic [31:0] ID_VALUE = 32'h4353_4901;
+
+  // the block identifier of the release under test, release 1.0's unless +id= gives another
+  logic [31:0] id_value = 32'h4353_4901;
 
   logic clk = 1'b0;
   logic axil_clk = 1'b0;
@@ -197,8 +199,9 @@ module reset_x_tb;
 
     // a commit makes the ingest ready, and the ID register reads back
     axil_write(8'h08, 32'h1);
+    void'($value$plusargs("id=%h", id_value));
     axil_read(8'h00, id);
-    if (id !== ID_VALUE) begin
+    if (id !== id_value) begin
       fail($sformatf("ID reads %h", id));
     end
     waited = 0;
