@@ -18,3 +18,22 @@ csi_engine,setup_slack_ns,0.021108
 csi_engine,synth_cells,43146
 csi_engine,timed_endpoints,29240
 csi_engine,wire_length_um,273720
+csi_engine_eco1,bench_cycles,265290
+csi_engine_eco1,bench_idle_end_ns,18275.3
+csi_engine_eco1,bench_idle_start_ns,195.264
+csi_engine_eco1,bench_partial_subband_hypothesis_cycles,16.6055
+csi_engine_eco1,bench_search_end_ns,239785
+csi_engine_eco1,bench_search_start_ns,562.74
+csi_engine_eco1,bench_subband_hypothesis_cycles,16.1515
+csi_engine_eco1,cell_area_um2,7596.97
+csi_engine_eco1,core_area_um2,17449.3
+csi_engine_eco1,die_area_um2,18632.5
+csi_engine_eco1,excepted_endpoints,0
+csi_engine_eco1,exceptions,2
+csi_engine_eco1,hold_slack_ns,0.0093
+csi_engine_eco1,period_ns,0.90422
+csi_engine_eco1,power_mw,33.6327
+csi_engine_eco1,setup_slack_ns,0.022081
+csi_engine_eco1,synth_cells,43785
+csi_engine_eco1,timed_endpoints,29784
+csi_engine_eco1,wire_length_um,290399
