@@ -134,9 +134,11 @@ eco-equivalence: eco-layout
 	$(MAKE) --no-print-directory build/eq/eco1.passed
 
 eco-image: eco-layout
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) LAYOUT_IMAGE=$(ECO_FLOW)/layout.png LAYOUT_HIGHLIGHT=$(ECO_FLOW)/reports/asap7/csi_engine/base/6_eco_added.txt \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) LAYOUT_IMAGE=$(ECO_FLOW)/layout.png LAYOUT_MARKS=$(ECO_FLOW)/layout_marks.txt \
+		LAYOUT_HIGHLIGHT=$(ECO_FLOW)/reports/asap7/csi_engine/base/6_eco_added.txt \
 		openroad -exit -no_splash scripts/layout_image.tcl > $(ECO_FLOW)/layout_image.log 2>&1
-	convert $(ECO_FLOW)/layout.png -resize 800x -colors 64 runs/layout_release_1_1.png
+	convert $(ECO_FLOW)/layout.png -colorspace Gray -colorspace sRGB -draw "$$(cat $(ECO_FLOW)/layout_marks.txt)" -resize 800x -colors 64 \
+		runs/layout_release_1_1.png
 
 eco-signoff: eco-layout
 	$(MAKE) --no-print-directory eco-views
