@@ -123,3 +123,52 @@ Budgets checked and found sound in the review: the hypothesis counts and the
 four-context budget of the triangular update, the full-search cycle count,
 the macro area (3,530 um²), pin counts per edge, the derated macro read, the
 port budgets and the shared edge of the two clocks.
+
+Release 1.1
+===========
+
+The change of release 1.1 was read by a reviewer who had no part in it, with
+the requirements, the plan, and the specification and RTL of release 1.0. The
+first draft put the powers in two read-only registers loaded at the search
+start behind one new clock gate.
+
+.. list-table:: Findings on release 1.1 and their cover
+   :header-rows: 1
+   :widths: 4 30 8 30 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - E1
+     - back-to-back 8-port pairs: the next pair's search start reloads the power registers while the previous report still waits on m_rpt_tready, or between the two 32-bit reads of its interrupt handler
+     - serious
+     - the powers travel in the report as beat 5, copied at the search start and moved into the report buffer with the list
+     - bench run backpressure: three pairs of different powers, the second searched while the first report is held; each report's beat 5 against the model
+     - covered: bench run backpressure passes on release 1.1 (sign-off bench check, run eco1)
+   * - E2
+     - a new gate enabled by the search start alone, which a core reset holds low, leaves the copied powers old or random after a core reset in mid-search and from power-up
+     - serious
+     - every new gate's enable includes core_rst, and both copies clear to zero in a core reset
+     - bench run reset_core (reset in the search of one pair, then a pair of other powers with beat 5 checked); gate-level simulation from random starts on the synthesized and ECO netlists; the four-state simulation on both
+     - covered: bench run reset_core passes; sign-off gatesim (22 of 22) and the own reset check pass on the synthesized and ECO netlists (run eco1)
+   * - E3
+     - one ICGx1 driving 64 clock pins (about 31 fF) gives a clock transition of 235 to 275 ps at TT against the clock slew limit, and the ECO has no clock-tree step
+     - serious
+     - the ECO builds four leaf buffers of sixteen loads below each new gate and takes its clock from the leaf net that balances the new loads against their kept neighbours
+     - sign-off clocks and electrical checks on the ECO layout; the project's skew figure before and after
+     - covered: sign-off clocks (16 of 16, clock slew 25.5 ps at most) and electrical (13 of 13) pass on the ECO layout; clk skew at SS 36.7 ps against 38.1 ps before (run eco1)
+   * - E4
+     - pow0 = 8 and pow1 = 9: point 1 is A, and both rounded fields read 2, though equal powers select point 0
+     - minor
+     - the specification says that point A is chosen on the unrounded sums
+     - bench run degenerate, pair 12 (powers 8 and 9, both fields 2, point 1 as A)
+     - covered: bench run degenerate passes on release 1.1 (run eco1)
+   * - E5
+     - the read multiplexer's and the report transmitter's cones are replaced, so each removed start cell fails the frozen placement item and each added flip-flop the clock-tree item
+     - minor
+     - the removed cells and the new clock sinks are the frozen table's exceptions, written from the ECO's report, and goals bound the cells added, removed, moved and resized and the nets routed again
+     - sign-off frozen check on the ECO layout, passing with the listed exceptions and their figures
+     - covered: sign-off frozen passes, 7 of 7, with the exceptions of ``signoff/csi_engine_eco1_removed.toml``; goals 952 added, 196 removed, 0 moved, 0 resized, 1,701 nets routed again (run eco1)

@@ -575,3 +575,82 @@ The wrappers of the ten macros are instantiated in ``csi_engine`` with the
 instance names of the memory table. ``csi_chan_store`` drives the eight
 channel wrappers, ``csi_gram`` the A-column wrapper, and ``csi_tri_update``
 the A-factor wrapper.
+
+Release 1.1
+===========
+
+Release 1.1 adds each point's channel power field to the report as a sixth
+beat (``doc/interface.rst``) and is built as a functional ECO on the routed
+database of release 1.0. The RTL, constraints, flow scripts and sign-off
+configuration of release 1.0 are not changed, and ``make`` still builds its
+layout from them. The change to the RTL, the model and the testbench is the
+patch ``eco/release_1_1.patch``, which ``make`` applies to a copy of the
+sources in ``build/eco1/src``.
+
+Logic
+-----
+
+.. table:: Registers and gates of release 1.1
+
+   ========================  ===========  ==================================  ==================================
+   register                  flip-flops   clock gate and enable               loaded with
+   ========================  ===========  ==================================  ==================================
+   u_sequencer.pow0_q,       32 + 32      u_sequencer.u_power_gate,           both power fields at the start of
+   u_sequencer.pow1_q                     start or core_rst                   a search, zero in a core reset
+   u_report_tx.power_q       64           u_report_tx.u_power_gate,           rpt_power with the best-four
+                                          rpt_load or core_rst                list, zero in a core reset
+   ========================  ===========  ==================================  ==================================
+
+The fields are rounded from the 36-bit sums before the copy, at the clock
+edge at which point A is chosen, so that both come from the same sums. Each
+new register has its own clock gate rather than a load on the gates of
+release 1.0, so that the clock tree of release 1.0 keeps its loads. Like
+every gate, both are held open while ``core_rst`` is high. The beat counter
+of the transmitter runs to 5, TLAST moves to beat 5, and the ID constant
+changes.
+
+ECO
+---
+
+The ECO does what synthesis cannot do incrementally. Synthesis of the patched
+RTL maps much unchanged logic into different gates, so the changed registers
+are found on the RTL instead: both versions are read by Yosys, flattened to
+generic gates, and every register input, clock-gate enable and macro input
+whose fan-in cone differs, or is new, is an endpoint (74 of release 1.0, and
+the 130 new registers and gates). ``eco/patch_netlist.py`` takes the fan-in
+cones of those endpoints from the synthesized netlist of release 1.1, down
+to registers, ports and macros, and a register behind a gate that synthesis
+inferred takes that gate's enable along. ``eco/eco.tcl`` then edits the
+routed database of release 1.0:
+
+#. The endpoints let go of their old cones, and logic left without loads is
+   removed.
+#. The patch's cells are added, flip-flops as SDFH scan cells, and each pin
+   that reads kept logic takes the nearest copy of that net behind buffers.
+   The new loads of each kept net sit behind one buffer next to its driver,
+   so that kept paths see one added pin.
+#. New cells start at the mean of the cells that they connect and are
+   legalized into free sites with every kept cell locked.
+#. Each chain takes a group of eight neighbouring new flip-flops, spliced
+   between two flip-flops of the core clock where the detour is shortest, so
+   no lock-up latch is needed and the chains stay balanced.
+#. Each new gate drives its 64 flip-flops through four leaf buffers of
+   sixteen loads. Its clock comes from the leaf net of the core tree that
+   brings the new loads closest to the mean arrival of the 32 kept
+   flip-flops nearest them.
+#. Repair sizes, buffers and rebuilds only new cells, kept cells being held
+   in size and place, and the nets whose pins changed are routed again
+   incrementally. The first round works on placement estimates and mends only
+   misses beyond 40 ps. Later rounds work on extracted wires and aim at the
+   worst setup slack that the kept logic had before the ECO, and at hold
+   slack no larger than the kept logic's, so that no kept path is padded.
+#. Fillers are placed again, and the flow's final report and stream-out write
+   the netlist, DEF, SPEF and GDS of release 1.1.
+
+The sign-off of release 1.1 is ``signoff/csi_engine_eco1.toml``. Its frozen
+table starts from the routed DEF of release 1.0 and keeps ports, pins, pin
+order, outline, placement and clock tree. Its exceptions, written by ``make
+eco-frozen-list`` into ``signoff/csi_engine_eco1_removed.toml``, are the
+cells that the ECO removed and the new clock sinks. Its goals bound the cells
+added, removed, moved and resized, and the nets routed again, with the
+derivation given in the configuration.
