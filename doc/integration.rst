@@ -11,6 +11,47 @@ streams and registers are specified in ``doc/interface.rst``, and the
 floorplan and clocking in ``doc/plan.rst``. Figures come from the routed
 layout of run route5 (``runs/route5.rst``) unless a table names another run.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on its
+routed layout: each report carries a sixth beat with both points' channel
+power fields, TLAST moves from beat 4 to beat 5, and the ID register reads
+0x43534902 (``doc/interface.rst``). The report encoder must take six beats
+and keep TLAST as the end of a report. Everything else that this manual
+states holds for both releases, with the figures of release 1.1 in the table
+below where they differ.
+
+.. table:: What changes for the chip in release 1.1, run eco1
+
+   ===============================  ==================================  ==================================
+   item                             release 1.0                         release 1.1
+   ===============================  ==================================  ==================================
+   report                           five beats, TLAST on beat 4         six beats, TLAST on beat 5
+   ID register                      0x43534901                          0x43534902
+   hand-off set                     ``make views``, ``build/views``     ``make eco-views``,
+                                                                        ``build/eco1/views``
+   committed abstract and views     ``views/``                          ``views/release_1_1/``
+   outline, pins, pin order         as frozen                           unchanged (frozen check)
+   abstract                         ``views/csi_engine.lef``            equal to release 1.0's
+   constraints                      ``constraints/``                    the same files; the hand-off
+                                                                        SDCs are written again on the
+                                                                        ECO layout
+   clock arrival the port budgets   clk 277.8, 201.8, 158.4 ps;         clk 279.8, 203.1, 159.2 ps;
+   count from (SS, TT, FF)          axil_clk 273.8, 199.2, 155.6 ps     axil_clk 274.3, 199.5, 155.9 ps
+   clk insertion at SS              268.9 to 307.0 ps, mean 293.5       272.2 to 308.9 ps, mean 295.1
+   scan chains                      418 to 419 flip-flops               426 to 427 flip-flops, same
+                                                                        inversion per chain
+   standard-cell power, TT          12.56 / 5.29 / 1.40 mW              12.59 / 5.31 / 1.40 mW
+   (full, partial, idle)
+   ===============================  ==================================  ==================================
+
+Each chain keeps its parity, since it gains eight flip-flops, so the inverting
+chains of the Scan section are the same in both releases. The chain order of
+release 1.1 is ``build/eco1/views/csi_engine_scan_chains.txt``. The two
+releases differ in their netlist, DEF, SPEF and GDS, and a chip must take all
+of them, the timing views and the hand-off constraints from the same release.
+
 Hand-off set
 ============
 

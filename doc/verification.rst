@@ -347,6 +347,58 @@ A-factor reads, catches a fourth. The fifth lets the sequencer finish in the
 cycle of the pair release rather than after it, which loads the report one
 cycle earlier and breaks no stated rule, so it has no test.
 
+Release 1.1
+===========
+
+The same nine checks run on the ECO layout of release 1.1 with ``make
+eco-own-checks``, which points the release 1.0 targets at the patched copy,
+its synthesized netlist, the ECO's results and ``views/release_1_1``. The
+reset check reads the ID that the release under test gives it (``+id=``),
+since it failed on release 1.1 with ``ID reads 43534902`` while it still
+expected release 1.0's. ``make eco-layout-check`` runs the layout check of
+``make ci`` on the ECO database, with the floorplan of release 1.0, and so
+checks the routed wires' layers too.
+
+.. table:: Figures of release 1.1, run eco1
+
+   ======================  ==============================================  =================================
+   figure                  value                                           run
+   ======================  ==============================================  =================================
+   SLVT share              6.1% of the layout's cells, 19.1% of its        eco1
+                           synthesized netlist
+   clock-gated flip-flops  98.2% (6,699 of 6,820), both netlists           eco1
+   full-load power         12.59 mW standard cells, macros 7.86 mW         eco1, typical
+   partial-load power      5.31 mW, 42.2% of full load                     eco1, typical
+   idle power              1.40 mW, 11.2% of full load                     eco1, typical
+   clk insertion, slow     272.2 to 308.9 ps, mean 295.1, skew 36.7        eco1
+   clk insertion, typical  194.7 to 221.2 ps, mean 212.3, skew 26.5        eco1
+   clk insertion, fast     149.7 to 172.1 ps, mean 164.5, skew 22.4        eco1
+   clock means apart       4.6 ps slow, 2.1 ps typical, 1.2 ps fast        eco1
+   scan shift              16 chains of 426 to 427 flip-flops pass         eco1
+   reset from X            no control output X after edge 2                both netlists of eco1
+   timing views            1.25, 1.31 and 0.40 ps at SS, TT and FF,        eco1, 568 port checks each
+                           in both modes
+   hand-off constraints    1.35 ps at SS and 0.10 ps at FF (func), 0.43    eco1, 568 port checks each
+                           and 0.10 ps (shift)
+   keep-out                square open on M1 to M4 and the implants        ``views/release_1_1``
+   layout check            outline, keep-out, macros, pins, 16 chains,     eco1
+                           signals on M2 to M7
+   ======================  ==============================================  =================================
+
+The routed wires' layers were never read by the layout check before, since
+``make ci`` runs it on the placed layout, and the first run on the ECO
+database stopped at a method that the database does not have, which fails
+the check. It now decodes each wire, passes on the ECO database, and failed
+on the nets with wire on M7 when given M6 as the top routing layer.
+
+The bench of release 1.1 checks beat 5 of every report against the model in
+all eleven runs. The backpressure run holds the report of pair 0 while pair 1
+is searched and pair 2 is stored, three pairs of different powers, and fails
+when two reports carry the same power word (design review E1). The reset_core
+run resets the core in the search of pair 1 and then checks the report of
+pair 0, of other powers (E2). The degenerate case holds a pair of powers 8 and
+9, whose fields are both 2 with point 1 as A (E4).
+
 Not covered
 ===========
 
