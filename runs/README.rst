@@ -16,6 +16,7 @@ Runs
    route5    commit 0d5c7bb  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
    release1  commit a16f8bc  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
    release2  commit 7c6858f  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
+   eco1      commit 8fd9b06  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -30,7 +31,10 @@ kept. Route1 is compared in ``route2.rst``. ``route5.rst`` is the closure on the
 frozen outline, now a fixed setting, which rebuilt route4's layout exactly
 and mended the hand-off, and ``release1.rst`` is release 1.0, rebuilt from a
 clean clone and passed at the sign-off's release bars, with release2 the same
-run repeated at the release commit.
+run repeated at the release commit. ``eco1.rst`` is release 1.1, the
+functional ECO on the routed database of release 1.0, signed off with its own
+configuration (``signoff/csi_engine_eco1.toml``); its row counts the ECO
+layout's cells.
 
 RTL freeze
 ==========

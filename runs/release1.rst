@@ -78,4 +78,41 @@ took 29 min 35 s, rebuilt the same routed DEF, and gave::
 with every own-check figure as above and the power table naming commit
 7c6858f.
 
+Worst paths
+===========
+
+The records of release 1.0 give its slack without the paths that set it.
+These are the three worst setup paths at SS and hold paths at FF of the
+functional mode, from the timing reports of the sign-off run on this layout
+(``timing/func/SS/setup.rpt``, ``timing/func/FF/hold.rpt``). Clock arrivals
+are at the register clock pins, and for a port path the launch is the
+arrival that the budget counts from.
+
+::
+
+   setup, func, SS
+   21.1 ps  u_scorer.terms[0] -> u_scorer.a_sum[23]
+            launch 299.0 ps, capture 258.4 ps; 27 cells, 802.2 ps of data
+   22.1 ps  u_beam_proj.g_lane[0].u_lane.accumulate_first -> ...sum1_im[23]
+            launch 295.0 ps, capture 252.6 ps; 28 cells, 814.2 ps of data
+   22.4 ps  u_beam_proj.g_lane[0].u_lane.accumulate_first -> ...sum1_im[24]
+            launch 295.0 ps, capture 252.6 ps; 27 cells, 805.9 ps of data
+
+   hold, func, FF
+    8.7 ps  s_axil_awaddr[2] -> u_regs.write_word_q[0]
+            budget 157.4 ps, capture 165.9 ps; input buffer, 24.7 ps
+    8.8 ps  scan_in[0] -> u_chan_ram_p0_a0.read_data[6]
+            budget 152.3 ps, capture 167.0 ps; input buffer and hold buffers, 40.2 ps
+    8.9 ps  scan_in[1] -> u_chan_ram_p0_a1.read_data[6]
+            budget 152.7 ps, capture 166.9 ps; input buffer and hold buffers, 39.6 ps
+
+The setup paths are limited by ripple carry chains of full adders and
+majority gates, about 800 ps in the scorer's A sum and the lanes'
+accumulators, and each loses 41 to 42 ps to a launch clock on a gated branch
+that arrives later than the capture clock. The hold paths run from inputs
+whose budget leaves no minimum delay outside the block (AXI4-Lite, and
+``scan_in``, which the functional mode times too), so that only the port
+buffer and the hold buffers stand before a register whose clock arrives 8 to
+15 ps after the budget's reference, with 8 ps of hold uncertainty.
+
 Not run: a chip-level top, scan capture, and the hand-off constraints at TT.

@@ -30,14 +30,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0; the exceptions are in signoff/csi_engine_eco1_removed.toml"
 
 # Bounds of the change, from the patch (runs/eco1.rst). The patch holds 668 cells; each kept net that
-# feeds them gets one buffer (281 nets, and 16 scan links), and each clock gate four leaf buffers, so 973
-# cells before repair, which may add a tenth. It removes the 191 cells of the old cones that fed only
-# the changed endpoints, and up to two hold buffers on each of the 16 scan links that it enters. No kept
-# cell may move or change size. The ECO gives 1,363 nets new or moved pins, and the router may move up
-# to a third as many again around them.
+# feeds them gets one buffer (296 nets, and the 16 scan links), and each new clock gate four leaf
+# buffers, so 988 cells before repair, which may add a tenth. It removes the 191 cells of the old cones
+# that fed only the changed endpoints, and up to two hold buffers on each of the 16 scan links that it
+# enters. No kept cell may move or change size. The ECO gives 1,363 nets new or moved pins, and the
+# router may move up to a third as many again around them.
 [[goal]]
 figure = "cells_added"
-max = 1070
+max = 1090
 
 [[goal]]
 figure = "cells_removed"
