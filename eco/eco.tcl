@@ -12,15 +12,10 @@ proc note {text} {
     puts $::report $text
 }
 
-
 # the start, to tell new, moved and resized cells later
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-    dict set start_nets [$net getName] 1
 }
 
 remove_fillers
@@ -51,7 +46,6 @@ note "Start: on extracted wires setup $setup_aim ps, hold $hold_start ps"
 set hold_aim [expr {min($::env(HOLD_SLACK_MARGIN), $hold_start)}]
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/6_eco_setup_start.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/6_eco_hold_start.rpt
-
 
 # nets whose pins change are routed again
 set touched [dict create]
@@ -254,9 +248,8 @@ foreach line $patch_lines {
     }
 }
 
-# connections, leaves first on the nets that they name
+# connections of the new cells; a new gate's clock is chosen once it is placed
 set leaf_pins {}
-set clock_pins {}
 foreach line $patch_lines {
     lassign $line kind name pin
     switch $kind {
@@ -273,11 +266,8 @@ foreach line $patch_lines {
             }
         }
         clock {
-            set iterm [[dict get $patch_cells $name] findITerm $pin]
             if {[lindex $line 3] eq "new"} {
-                $iterm connect [patch_net [lindex $line 4]]
-            } else {
-                lappend clock_pins $iterm
+                [[dict get $patch_cells $name] findITerm $pin] connect [patch_net [lindex $line 4]]
             }
         }
     }
@@ -365,7 +355,7 @@ proc place_new {insts} {
     }
 }
 
-# Kept cells are locked while the legalizer runs, apart from those that repair resized.
+# Every cell but the movable ones is locked while the legalizer runs.
 proc legalize {movable} {
     set moving [dict create]
     foreach inst $movable {
@@ -505,7 +495,6 @@ proc next_in_chain {net} {
     return ""
 }
 
-
 proc clock_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -638,7 +627,6 @@ foreach splice $splices {
 set splice_buffers [lrange $isolation_cells end-[expr {[llength $splices] - 1}] end]
 place_new $splice_buffers
 legalize $splice_buffers
-
 
 # Clock subtrees: each new gate drives its flip-flops through leaf buffers of up to sixteen loads, and
 # takes its clock from the leaf net of the core tree that brings those loads in line with the kept
