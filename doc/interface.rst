@@ -284,7 +284,8 @@ reset the ingest waits for a pair-start beat.
 An AXI4-Lite reset alone returns every register to its reset value, so the
 engine is disabled and no configuration is committed. A search in progress
 finishes with its pair's configuration and its report is sent, with its power
-fields in release 1.1. The ingest
+fields in release 1.1, since the copied fields are core registers that an
+AXI4-Lite reset does not touch. The ingest
 stops accepting beats until the next commit, and a pair that is already
 complete waits for ENABLE.
 
