@@ -260,7 +260,7 @@ signoff-1.0: route
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS)
+	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1
 
 # own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
 OWN := build/own
