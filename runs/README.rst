@@ -17,6 +17,7 @@ Runs
    release1  commit a16f8bc  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
    release2  commit 7c6858f  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
    eco1      commit 8fd9b06  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
+   release3  commit c31e1ae  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -34,7 +35,9 @@ clean clone and passed at the sign-off's release bars, with release2 the same
 run repeated at the release commit. ``eco1.rst`` is release 1.1, the
 functional ECO on the routed database of release 1.0, signed off with its own
 configuration (``signoff/csi_engine_eco1.toml``); its row counts the ECO
-layout's cells.
+layout's cells. Release3, also in ``eco1.rst``, rebuilt and signed off both
+releases from a fresh clone in one ``make signoff``; its row gives release
+1.1, and release 1.0 came out as in release1.
 
 RTL freeze
 ==========

@@ -160,6 +160,31 @@ mend:
 * Nearest copies of kept nets were first sought through the new logic too,
   which made two loops. Only kept cells lead to a copy now.
 
+Both releases from a fresh clone
+================================
+
+Run release3 cloned commit c31e1ae beside the locked limits and ran ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`` into
+an empty build folder. It synthesized and laid out release 1.0, wrote its
+hand-off set and passed its sign-off and own checks, then applied the patch,
+ran the ECO, wrote the hand-off set of release 1.1 and passed its sign-off,
+own checks and layout check, in 60 min 43 s with exit 0::
+
+   SIGNOFF PASS csi_engine: 30 passed; not applicable: frozen, antenna,
+   levels, faults
+   own checks passed
+   SIGNOFF PASS csi_engine_eco1: 31 passed; not applicable: antenna, levels,
+   faults
+   own checks passed
+   Layout check: passed
+
+Both routed DEFs equal those of eco1 byte for byte, the ECO's change figures
+are the same (952 added, 196 removed, none resized or moved, 1,701 nets
+routed again), and both record checks passed against ``runs/signoff.csv``
+(21 of 21 items each). The later commit 12936f1 drops an unused table and pin
+list from ``eco/eco.tcl``, and an ECO from it gave the same routed DEF and
+netlist.
+
 Unchecked and open
 ==================
 
