@@ -18,7 +18,8 @@ NETLIST := $(SYNTH_DIR)/csi_engine.v
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/csi_engine/base
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
-FLOW_INPUTS := $(FLOW_CONFIG) $(addprefix flow/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
+FLOW_SETTINGS :=
+FLOW_INPUTS := $(FLOW_CONFIG) $(FLOW_SETTINGS) $(addprefix flow/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
 	place.tcl checks.tcl) constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := flow/cts.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/route.mk flow/layer_rc.tcl flow/vt_recovery.tcl
@@ -46,7 +47,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan outline place cts route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff signoff-1.0 clean FORCE
+.PHONY: all synth floorplan outline place cts grt route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff signoff-1.0 clean FORCE
 
 all: synth
 
@@ -105,6 +106,10 @@ $(FLOW_WORK)/route.ready: $(FLOW_WORK)/route.sha256
 
 cts: $(FLOW_WORK)/cts.ready
 	$(ORFS) cts
+
+# global routing alone, for judging a layout before detailed routing
+grt: $(FLOW_WORK)/route.ready
+	$(ORFS) grt
 
 route: $(FLOW_WORK)/route.ready
 	$(ORFS) finish
@@ -180,36 +185,39 @@ image: route
 	convert $(FLOW_WORK)/layout.png -resize 800x -colors 64 $(LAYOUT_IMAGE)
 
 # equivalence of the placed netlist, with its scan chains, against the RTL
-build/eq/place.sha256: FORCE
+EQ := build/eq
+
+$(EQ)/place.sha256: FORCE
 	$(call stamp,$@,$(PLACED_NETLIST) $(NETLIST) $(RTL) $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION))
 
-build/eq/place.passed: build/eq/place.sha256
-	$(call check_equivalence,build/eq/place,$(PLACED_NETLIST),$(SYNTH_DIR)/hints,$(RTL))
+$(EQ)/place.passed: $(EQ)/place.sha256
+	$(call check_equivalence,$(EQ)/place,$(PLACED_NETLIST),$(SYNTH_DIR)/hints,$(RTL))
 	touch $@
 
 equivalence: place
-	$(MAKE) --no-print-directory build/eq/place.passed
+	$(MAKE) --no-print-directory $(EQ)/place.passed
 
-build/eq/synth.sha256: FORCE
+$(EQ)/synth.sha256: FORCE
 	$(call stamp,$@,$(NETLIST) $(RTL) $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION))
 
-build/eq/synth.passed: build/eq/synth.sha256
-	$(call check_equivalence,build/eq/synth,$(NETLIST),$(SYNTH_DIR)/hints,$(RTL))
+$(EQ)/synth.passed: $(EQ)/synth.sha256
+	$(call check_equivalence,$(EQ)/synth,$(NETLIST),$(SYNTH_DIR)/hints,$(RTL))
 	touch $@
 
 equivalence-synth: synth
-	$(MAKE) --no-print-directory build/eq/synth.passed
+	$(MAKE) --no-print-directory $(EQ)/synth.passed
 
 # constraints and taps on the placed design
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-# the outline frozen with the RTL at commit 5b0843c, in um
+# the outline frozen with the RTL at commit 5b0843c, in um; release 2.0 gives its own
 FROZEN_DIE := 0 0 165.888 112.320
 FROZEN_CORE := 2.160 2.160 163.728 110.160
 
 layout-check: place
 	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_LAYOUT_CONFIG=$(FLOW_CONFIG) CHECK_LAYOUT_STAGE=placed \
+		$(if $(CHECK_LAYOUT_DB),CHECK_LAYOUT_DB=$(CHECK_LAYOUT_DB)) \
 		CHECK_LAYOUT_DIE="$(FROZEN_DIE)" CHECK_LAYOUT_CORE="$(FROZEN_CORE)" \
 		$(OPENROAD_EXE) -threads $(THREADS) -exit $(LAYOUT_CHECK)
 
@@ -247,12 +255,15 @@ ci:
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
+	$(MAKE) --no-print-directory compact-ci
 
-# Both releases: the sign-off and the own checks all run, and any failing fails the target.
-# SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record those of 1.1.
+# All three releases: the sign-off and the own checks all run, and any failing fails the target.
+# SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record
+# those of 1.1 and COMPACT_SIGNOFF_FLAGS=--record those of 2.0.
 signoff: route
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
-		$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; exit $$status
+		$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; \
+		$(MAKE) --no-print-directory compact-signoff SIGNOFF_FLAGS="$(COMPACT_SIGNOFF_FLAGS)" || status=1; exit $$status
 
 signoff-1.0: route
 	$(MAKE) --no-print-directory views
@@ -260,7 +271,7 @@ signoff-1.0: route
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1
+	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact
 
 # own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
 OWN := build/own
@@ -358,8 +369,9 @@ own-handoff-sdc: $(OWN_SEQUENTIAL_LIBS)
 	$(call own_run,tclsh scripts/slack_compare.tcl handoff_sdc $(OWN)/handoff $(HANDOFF_LIMIT_PS) \
 		'func_SS func_FF shift_SS shift_FF' project handoff,$(OWN)/handoff/compare.log)
 
-# the committed abstract against the monitor's keep-out in the northeast corner of the frozen core
-KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE = //p' $(FLOW_CONFIG))
+# the committed abstract against the monitor's keep-out in the northeast corner of the frozen core; the
+# flow's settings may take the size from release 1.0's, so the last one set counts
+KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE = //p' flow/config.mk $(FLOW_CONFIG) | tail -1)
 
 own-keepout:
 	$(call own_run,tclsh scripts/keepout_check.tcl $(COMMITTED_VIEWS)/csi_engine.lef '$(FROZEN_CORE)' $(KEEPOUT_SIZE),$(OWN)/keepout.log)
@@ -417,3 +429,6 @@ own-power:
 
 # release 1.1
 include eco/eco.mk
+
+# release 2.0
+include compact/compact.mk

@@ -434,6 +434,63 @@ namespace eval floorplan {
             }
         }
         puts [format "Keep-out: %.3f %.3f %.3f %.3f" [microns $keepout_west] [microns $keepout_south] [microns $keepout_east] [microns $keepout_north]]
+
+        # Where the settings give them, partial placement blockages hold the array's pin channels and the
+        # band between its rows near their designed content, so that the placer does not fill them at
+        # the core's average density.
+        if {[info exists ::env(ARRAY_CHANNEL_DENSITY)] || [info exists ::env(ARRAY_BAND_DENSITY)]} {
+            array_blockages [arrange_macros $lx $ly $ux $uy]
+        }
+    }
+
+    # partial blockages over the four pin-channel segments and the band, in percent of their rows
+    proc array_blockages {places} {
+        variable block
+        variable channel_macros
+        set south {}
+        set north {}
+        set south_top 0
+        set north_bottom 0
+        set array_east 0
+        foreach point {0 1} {
+            foreach antenna {0 1 2 3} {
+                set inst [dict get $channel_macros $point $antenna]
+                foreach place $places {
+                    if {[lindex $place 0] ne $inst} continue
+                    lassign [macro_box $place] x0 y0 x1 y1
+                    set array_east [expr {max($array_east, $x1)}]
+                    if {$point == 1} {
+                        lappend south [list $x0 $x1]
+                        set south_top [expr {max($south_top, $y1)}]
+                        set south_bottom $y0
+                    } else {
+                        lappend north [list $x0 $x1]
+                        set north_bottom [expr {$north_bottom == 0 ? $y0 : min($north_bottom, $y0)}]
+                        set north_top $y1
+                    }
+                }
+            }
+        }
+        set core [$block getCoreArea]
+        set boxes {}
+        if {[info exists ::env(ARRAY_CHANNEL_DENSITY)]} {
+            foreach row [list $south $north] y0 [list $south_bottom $north_bottom] y1 [list $south_top $north_top] {
+                set row [lsort -integer -index 0 $row]
+                foreach {west east} {0 1 2 3} {
+                    lappend boxes [list channel [lindex $row $west 1] $y0 [lindex $row $east 0] $y1 $::env(ARRAY_CHANNEL_DENSITY)]
+                }
+            }
+        }
+        if {[info exists ::env(ARRAY_BAND_DENSITY)]} {
+            lappend boxes [list band [$core xMin] $south_top $array_east $north_bottom $::env(ARRAY_BAND_DENSITY)]
+        }
+        foreach box $boxes {
+            lassign $box name x0 y0 x1 y1 density
+            set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+            $blockage setMaxDensity $density
+            puts [format "Array blockage: %-7s %8.3f %8.3f %8.3f %8.3f at most %s %%" $name \
+                [microns $x0] [microns $y0] [microns $x1] [microns $y1] $density]
+        }
     }
 }
 

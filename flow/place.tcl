@@ -1,5 +1,13 @@
 # supplies of the buffers that placement added
 global_connect
+
+# Partial blockages steer the global placement alone. They go once it ends, since the legalizer would
+# take them as hard ones over the taps and end caps beneath.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 source $::env(CSI_ROOT)/flow/checks.tcl
 
 # timing at the slow corner, with the placement's wire estimate

@@ -59,6 +59,26 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# A net that buffers alone lead to from the other, as the floorplan's repair may leave on scan_en.
+proc buffered_from {net source} {
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq $source} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Clock gates inferred by synthesis have their test enable tied low; in shift they must pass the clock
 # like the wrappers' gates, so every gate's test enable goes to scan_en.
 set gates 0
@@ -66,7 +86,7 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm SE]
     set net [$iterm getNet]
-    if {$net eq $scan_enable_net} continue
+    if {$net eq $scan_enable_net || [buffered_from $net $scan_enable_net]} continue
     if {$net ne "NULL" && ![is_constant_net $net]} {
         utl::error FLW 913 "Clock gate [$inst getName] has its test enable on [$net getName], not on a constant."
     }

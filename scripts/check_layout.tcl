@@ -22,15 +22,21 @@ proc pass {message} {
     puts "ok   $message"
 }
 
-# flow settings
+# flow settings, with the files that the settings include from the flow's folder; a later value counts
 set settings [dict create]
-set file [open $config]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+proc read_settings {path} {
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {[regexp {^\s*include\s+\$\(CSI_ROOT\)/(\S+)\s*$} $line -> included]} {
+            read_settings [file join [file dirname [file dirname [file normalize $path]]] $included]
+        } elseif {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set ::settings $name $value
+        }
     }
 }
-close $file
+read_settings $config
 proc setting {name} {
     if {![dict exists $::settings $name]} {
         fail "setting $name is missing from $::config"
