@@ -20,7 +20,7 @@ COMPACT_OVERRIDES = ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) CONFIG=$(COMPACT_CONFIG
 ifeq ($(NETLIST),$(ECO_BASE_NETLIST))
 
 .PHONY: compact-outline compact-bench compact-place compact-grt compact-route compact-views compact-equivalence \
-	compact-early compact-layout-check compact-placed-check compact-own-checks compact-image compact-signoff compact-ci
+	compact-early compact-layout-check compact-placed-check compact-own-checks compact-image compact-maps compact-signoff compact-ci
 
 compact = $(MAKE) --no-print-directory $(COMPACT_OVERRIDES)
 
@@ -62,6 +62,17 @@ compact-own-checks: compact-route
 
 compact-image: compact-route
 	$(compact) image
+
+# the congestion map of the global route and the utilization and pin density by region of the placement,
+# for the run records: in $(COMPACT)/maps, with the map as a picture
+compact-maps:
+	mkdir -p $(COMPACT)/maps
+	python3 scripts/congestion_map.py $(COMPACT_RESULTS)/route.guide $(COMPACT_RESULTS)/3_place.def \
+		$(COMPACT)/maps/congestion.ppm $(KEEPOUT_SIZE) $(FLOW_HOME)/platforms/asap7/lef > $(COMPACT)/maps/congestion.txt
+	convert $(COMPACT)/maps/congestion.ppm -colors 64 $(COMPACT)/maps/congestion.png
+	OWN_DESIGN=$(COMPACT_RESULTS)/3_place.def openroad -no_init -no_splash -threads $(THREADS) -exit \
+		scripts/region_utilization.tcl 2>&1 | grep -E '^(region|FAIL)' > $(COMPACT)/maps/regions.txt
+	cat $(COMPACT)/maps/congestion.txt $(COMPACT)/maps/regions.txt
 
 compact-signoff: compact-route
 	$(MAKE) --no-print-directory compact-views

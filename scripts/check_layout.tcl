@@ -595,6 +595,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* $master] && ![string match ICG* $master]} continue
     set net [[$inst findITerm SE] getNet]
     set source ""
+    set inversions 0
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
             set source [[lindex [$net getBTerms] 0] getName]
@@ -606,10 +607,14 @@ foreach inst [$block getInsts] {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        # buffers, and inverters that the repair may leave in pairs
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} break
+        if {$kind eq "INV"} {
+            incr inversions
+        }
         set net [[$driver findITerm A] getNet]
     }
-    if {$source ne "scan_en"} {
+    if {$source ne "scan_en" || $inversions % 2 != 0} {
         incr enable_faults
         if {$enable_faults < 10} {
             fail "scan: the scan enable of [$inst getName] does not come from scan_en"
