@@ -18,6 +18,25 @@ csi_engine,setup_slack_ns,0.021108
 csi_engine,synth_cells,43146
 csi_engine,timed_endpoints,29240
 csi_engine,wire_length_um,273720
+csi_engine_compact,bench_cycles,265290
+csi_engine_compact,bench_idle_end_ns,18275.3
+csi_engine_compact,bench_idle_start_ns,195.264
+csi_engine_compact,bench_partial_subband_hypothesis_cycles,16.6055
+csi_engine_compact,bench_search_end_ns,239785
+csi_engine_compact,bench_search_start_ns,562.74
+csi_engine_compact,bench_subband_hypothesis_cycles,16.1515
+csi_engine_compact,cell_area_um2,7554.18
+csi_engine_compact,core_area_um2,15371.8
+csi_engine_compact,die_area_um2,16483.1
+csi_engine_compact,excepted_endpoints,0
+csi_engine_compact,exceptions,2
+csi_engine_compact,hold_slack_ns,0.00921
+csi_engine_compact,period_ns,0.90422
+csi_engine_compact,power_mw,33.5441
+csi_engine_compact,setup_slack_ns,0.021219
+csi_engine_compact,synth_cells,43785
+csi_engine_compact,timed_endpoints,29784
+csi_engine_compact,wire_length_um,270993
 csi_engine_eco1,bench_cycles,265290
 csi_engine_eco1,bench_idle_end_ns,18275.3
 csi_engine_eco1,bench_idle_start_ns,195.264
