@@ -172,3 +172,45 @@ start behind one new clock gate.
      - the removed cells and the new clock sinks are the frozen table's exceptions, written from the ECO's report, and goals bound the cells added, removed, moved and resized and the nets routed again
      - sign-off frozen check on the ECO layout, passing with the listed exceptions and their figures
      - covered: sign-off frozen passes, 7 of 7, with the exceptions of ``signoff/csi_engine_eco1_removed.toml``; goals 952 added, 196 removed, 0 moved, 0 resized, 1,701 nets routed again (run eco1)
+
+Release 2.0
+===========
+
+The plan of the compact derivative was read by a reviewer with the
+requirements, the whole plan and the records of releases 1.0 and 1.1, who
+worked its outline, density, pins and grid through by hand.
+
+.. list-table:: Findings on release 2.0 and their cover
+   :header-rows: 1
+   :widths: 4 30 8 30 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - C1
+     - under 16,500 um² the die is at most 155.9 um wide, and four bump columns of each rail span 148 um between the outer bumps, more than the M9 straps allow; one rail drops to six bumps, and scaled from release 1.0 its drop reaches 2.5 to 3.05%
+     - serious
+     - four columns on VSS and three on VDD, at positions that the integration notes state; the drop of the first routed layout is a condition for freezing the outline, and the strap offset may become a setting of the derivative
+     - sign-off ir check on the compact layout for each rail, with the bump positions of ``signoff/csi_engine_compact.toml``
+     - covered: sign-off ir passes on the compact layout, VDD (three columns) 2.02% and VSS (four columns) 1.41% (run compact2); the strap offset needed no setting
+   * - C2
+     - at 54%, release 1.1's cells need about 18,900 um² of die, and at 65% the sizing gives 16,620 um², over the bound; a core of 153 x 100.5 um is off the 2.16 um height step
+     - serious
+     - the outline changes on purpose: the die-area bound rules and the utilization follows, 155.736 x 105.84 um on the height step, derived in ``doc/plan.rst`` (Release 2.0)
+     - sign-off goal die_area_um2 against the locked 16,500 um²; the layout check on the compact outline, its ratio and utilization
+     - covered: goal die_area_um2 16,483 (at most 16,500) passes in the whole sign-off; the layout check passes on the placed and routed compact layout, die and core as set, ratio 1.4714, starting utilization 65.32% (66 +- 1) (run compact2)
+   * - C3
+     - about 1,580 um² of the free area lies in the array's pin channels and band, sized for about 194 um² of read registers; with that content the region east of the array runs near 78%, and a global density that high fills the pin channels with logic
+     - serious
+     - density budgeted by region: partial blockages hold the pin channels and the band near their designed content, density and the placer's routability target set for the east region from the congestion map at global route; a trial through global route before the outline is frozen
+     - the trial's congestion map and pin density at global route in its run record; the routing and DRC checks of the sign-off on the compact layout
+     - covered: without blockages the channels filled to 67 to 68% and held the fullest gcell (102%, run compact0); the trial with blockages (run compact1) and the frozen layout (run compact2) keep the channels at 29 to 31%, route globally with no overflow in compact2, and pass the sign-off's routing and DRC checks (``runs/compact.rst``)
+   * - C4
+     - the plan claimed the pin order is kept, but the pin script gives each interface a side, not an order, and the report pins at y = 79.6 to 84.6 um in release 1.0 fall in the compact keep-out's rows
+     - minor
+     - claim dropped: each interface keeps its edge, the order follows placement, and the integration notes list the new positions
+     - the layout check of pin sides on the compact layout; the abstract in ``views/compact``
+     - covered: the layout check passes, 306 pins on their sides, clk at the middle of the south edge, keep-out empty; the abstract ``views/compact/csi_engine.lef`` is rebuilt and compared by the sign-off's rebuilt check (run compact2)

@@ -2,14 +2,17 @@
 Welshite-CSI engine: integration
 ===========================================
 
-The engine (``csi_engine``) is one flat ASAP7 hard macro, 165.888 x 112.320 um,
-with its ten SRAM macros inside. It runs on two related clocks, a 1,105.92 MHz
+The engine (``csi_engine``) is one flat ASAP7 hard macro, 165.888 x 112.320 um
+in releases 1.0 and 1.1 and 155.736 x 105.840 um in release 2.0, with its ten
+SRAM macros inside. It runs on two related clocks, a 1,105.92 MHz
 core clock and a register clock of half that rate, has a synchronous reset in
 each domain, 16 scan chains and one supply. This manual gives what the chip
 around it must provide and what it can expect at the block's pins. Ports,
 streams and registers are specified in ``doc/interface.rst``, and the
 floorplan and clocking in ``doc/plan.rst``. Figures come from the routed
 layout of run route5 (``runs/route5.rst``) unless a table names another run.
+The sections Release 1.1 and Release 2.0 give what differs in those releases;
+the rest holds for all three.
 
 Release 1.1
 ===========
@@ -51,6 +54,91 @@ chains of the Scan section are the same in both releases. The chain order of
 release 1.1 is ``build/eco1/views/csi_engine_scan_chains.txt``. The two
 releases differ in their netlist, DEF, SPEF and GDS, and a chip must take all
 of them, the timing views and the hand-off constraints from the same release.
+
+Release 2.0
+===========
+
+Release 2.0 is the function of release 1.1, its RTL unchanged, laid out
+afresh in a smaller outline. For the chip, the ports, their names, widths and
+edges, the function, the six-beat report, the ID (0x43534902), the resets,
+the scan protocol, both modes and the constraints (``constraints/``, with the
+same port budgets) are those of release 1.1. What differs is the footprint,
+the pin positions within each edge, the bump positions and the split of the
+IR-drop budget. ``make compact-views`` builds its hand-off set in
+``build/compact/views``, with the same files as the table below, and the
+abstract and timing views are committed in ``views/compact/``. Figures here
+come from run compact2 (``runs/compact.rst``).
+
+.. table:: What changes for the chip in release 2.0, run compact2
+
+   ===============================  ==================================  ==================================
+   item                             releases 1.0 and 1.1                release 2.0
+   ===============================  ==================================  ==================================
+   die                              165.888 x 112.320 um, 18,632.5 um²  155.736 x 105.840 um, 16,483.1 um²
+   core                             inset by 2.16 um                    inset by 2.16 um
+   keep-out square                  138.728, 85.160 to 163.728,         128.576, 78.680 to 153.576,
+                                    110.160 um                          103.680 um
+   abstract opened on M1 to M4      to the die corner 165.888, 112.320  to the die corner 155.736, 105.840
+   and the implants
+   M9 straps                        15 of each net, y 2.151 to 110.169  14 of each net, y 2.151 to 103.689
+   bump columns                     four VDD, four VSS                  three VDD, four VSS
+   block's static drop, VDD / VSS   1.91% / 2.29% (run route5)          2.02% / 1.41%
+   chip's share, VDD / VSS          7.7 / 5.0 mV                        6.8 / 11.1 mV
+   clock arrival the port budgets   clk 279.8, 203.1, 159.2 ps;         clk 252.0, 180.9, 141.3 ps;
+   count from (SS, TT, FF)          axil_clk 274.3, 199.5, 155.9 ps     axil_clk 264.6, 193.5, 151.9 ps
+                                    (release 1.1)
+   clk insertion at SS              272.2 to 308.9 ps, mean 295.1       247.9 to 285.6 ps, mean 268.0
+                                    (release 1.1)
+   axil_clk insertion at SS         mean 290.3 ps (release 1.0)         279.0 to 283.2 ps, mean 281.5
+   scan chains                      426 to 427 flip-flops (1.1)         426 to 427 flip-flops; 3, 7, 11
+                                                                        and 15 invert, as in 1.1
+   standard-cell power, TT          12.59 / 5.31 / 1.40 mW (1.1)        12.48 / 5.24 / 1.36 mW
+   (full, partial, idle)
+   hand-off set                     ``build/views``,                    ``build/compact/views``,
+                                    ``build/eco1/views``                ``views/compact/``
+   ===============================  ==================================  ==================================
+
+.. table:: Signal pins of release 2.0, um from the die's lower left corner
+
+   =====  =====  ==============================================  ===================
+   side   layer  ports                                           position (um)
+   =====  =====  ==============================================  ===================
+   west   M4     ``s_chan_*``                                    y 44.748 to 60.588
+   east   M4     ``m_rpt_*``                                     y 21.228 to 78.060
+   south  M5     ``clk``                                         x 77.868
+   south  M5     ``axil_clk``                                    x 67.788
+   south  M5     ``rst_n``                                       x 55.212
+   south  M5     ``axil_rst_n``                                  x 63.660
+   south  M5     ``s_axil_*``, ``irq``                           x 50.412 to 83.532
+   north  M5     ``scan_en``                                     x 88.140
+   north  M5     ``scan_in[15:0]``, ``scan_out[15:0]``           x 50.412 to 127.404
+   =====  =====  ==============================================  ===================
+
+The report stream's pins now lie below the keep-out, from y = 21.2 to
+78.1 um, where release 1.0 put most of them at 79.6 to 84.6 um; each
+interface's exact pin order is in the abstract and the DEF, and follows the
+placement of its registers.
+
+.. table:: Bump positions of release 2.0, um from the die's lower left corner
+
+   ====  =================================  ============
+   net   x                                  y
+   ====  =================================  ============
+   VDD   32.36, 75.56, 118.76               27.92, 77.92
+   VSS   7.56, 50.76, 93.96, 137.16         27.92, 77.92
+   ====  =================================  ============
+
+The bumps keep the chip's 43.2 x 50 um grid and the 18.4 um between a VDD and
+the next VSS column; the grid is moved so that four VSS columns land on M9
+straps of the smaller die, and a fourth VDD column would fall off it. Each
+bump is modelled as three ideal sources on its strap, 6 um apart in y, under
+a 16 um pad. The block's own static drop in the sign-off's workload at TT is
+14.2 mV on VDD (2.02%) and 9.9 mV on VSS (1.41%). Of the 3% per rail, 21.0 mV,
+the chip's drop from its supply to the bumps must stay within 6.8 mV (0.98%)
+on VDD and 11.1 mV (1.59%) on VSS. Inside the block the two clock trees'
+mean insertions lie 13.5 ps apart at SS, against 4.6 ps in release 1.1; the
+timing views carry each tree's insertion, so a chip that times with them
+needs no change, and the chip's own 10 ps pin-skew rule of Clocks stands.
 
 Hand-off set
 ============
@@ -452,4 +540,6 @@ Not checked at chip level
   rules that the kit's stock blocks also break. ASAP7 has no LVS deck, so the
   sign-off traced the GDS's metal and vias to the cells' pins and found no
   short or open, but extracted no device (run route5). ASAP7 has no antenna
-  rules, so antennas are not checked.
+  rules, so antennas are not checked. On release 2.0 the DRC ran on 36 of
+  176 windows and left 22,561 markers in 13 such rules unjudged, and the
+  metal trace found no short or open in 58,065 nets (run compact2).

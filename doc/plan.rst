@@ -654,3 +654,172 @@ eco-frozen-list`` into ``signoff/csi_engine_eco1_removed.toml``, are the
 cells that the ECO removed and the new clock sinks. Its goals bound the cells
 added, removed, moved and resized, and the nets routed again, with the
 derivation given in the configuration.
+
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative. It lays out the RTL of release 1.1
+unchanged (the sources of release 1.0 with ``eco/release_1_1.patch``
+applied, and its synthesized netlist) afresh in a smaller outline. The
+derivative's outline replaces the 54% starting utilization of release 1.0:
+its die area is the bound, at most 16,500 um², 11.5% under release 1.0's
+18,632.5 um², and its starting utilization follows from it. Every other target
+is unchanged: both clocks at their periods, uncertainty, derates, port
+budgets, both modes, sixteen balanced chains, full scan and gating, the SLVT
+share, the idle and partial-load ratios, static IR drop per rail, the
+northeast keep-out with M1 to M4 blocked, signals on M1 to M7 and supply on
+M8 and M9, and each interface's edge. Module, ports, function and ID
+(0x43534902) are those of release 1.1. Releases 1.0 and 1.1 stay as they
+were handed off.
+
+The derivative's settings are ``flow/config_compact.mk``, which includes
+release 1.0's ``flow/config.mk`` and sets only what differs. The flow scripts
+are shared. Those that the derivative needed act only where its settings ask,
+so that the routed DEFs of releases 1.0 and 1.1 are unchanged byte for byte
+(run check1, ``runs/compact.rst``). Its sign-off is
+``signoff/csi_engine_compact.toml``, level ``csi_engine_compact``, with the
+locked limits of ``signoff/csi_engine_compact.limits.toml`` and no frozen
+table.
+
+Outline
+-------
+
+The cell area is that of release 1.1's netlist after the scan swap, with
+taps, at the floorplan: 6,951.3 um², of which the swap of 6,820 flip-flops to
+SDFH adds 497 um². The ten macros take 3,531.3 um², their halos
+573.2 um² and the keep-out 625.0 um², 4,729.5 um² in all. Die heights come in
+steps of 2.16 um, so that the macro pins stay on the M4 tracks at both core
+edges, and widths in steps of four sites (0.216 um). Under the bound, a die
+105.84 um tall (49 steps) can be at most 155.9 um wide, and 155.736 um is the
+widest width on the step.
+
+.. table:: Outline of release 2.0
+
+   ===========================  ==========================================
+   item                         value
+   ===========================  ==========================================
+   die                          155.736 x 105.840 um, ratio 1.471
+   die area                     16,483.1 um² (bound 16,500)
+   core                         151.416 x 101.520 um, inset by 2.16 um
+   core area                    15,371.8 um²
+   macros, halos, keep-out      4,729.5 um²
+   free for cells               10,642.3 um²
+   starting utilization         65.32% (6,951.3 um² of cells with taps)
+   ===========================  ==========================================
+
+The sizing of release 1.0 (``make compact-outline``), run at a utilization of
+66% on the same netlist, picks the height whose outline comes nearest 3:2:
+157.896 x 103.680 um (16,370.7 um², ratio 1.523, 65.93%). That outline is 2.16
+um lower, so the band between the macro rows narrows from 17.4 to 15.2 um and
+the west edge keeps 295 tracks for its 101 pins instead of 340. The
+derivative takes the taller one, which is nearly as near 3:2 (1.9% under it,
+against 1.5% over) and keeps the band. Both are under the bound.
+
+Floorplan
+---------
+
+The floorplan of release 1.0 stands on the smaller core: the same script
+places the macros by the same rules from the core's corners. The north row of
+channel macros moves down with the core top, so the band between the rows
+(from y = 44.16 to 61.56 um) is 17.4 um tall, 16.32 um inside the halos,
+against 24.0 um in release 1.0. The pin channels between facing macro columns
+are sized by their wires (4.61 um for 74 pins a macro) and keep their width
+of 6.80 um with halos. The A-block macros stand on the south edge at the
+middle of the region east of the array (x = 84.672 and 101.466 um). The
+keep-out takes the northeast 25 x 25 um of the core, from x = 128.574 and
+y = 78.570 um.
+
+.. table:: Regions of the core, release 2.0 (run compact2, placed)
+
+   ==============================  ==========  ===========  =============
+   region                          rows (um²)  cells (um²)  utilization
+   ==============================  ==========  ===========  =============
+   four pin-channel segments       195 each    57 to 60     29.0 to 31.0%
+   band between the macro rows     774.7       415.7        53.7%
+   array, all                      1,556.0     647.0        41.6%
+   east of the array               9,075.8     6,463.7      71.2%
+   core                            10,631.8    7,110.8      66.9%
+   ==============================  ==========  ===========  =============
+
+The array's free rows were sized for its read registers and their buffers,
+53.9 um² in each pin-channel segment (28% of its rows), and the band carries
+the macros' address and control wiring and the channel stream's input
+registers. A global density of 66% would fill them at the core's average: in
+a placement without blockages (run compact0) the four segments reached 67 to
+68% and the band 67%, and the fullest gcell of the global route lay in the
+north channel between columns 0 and 1, at 102% of what detailed routing can
+fill. The floorplan therefore puts partial placement blockages over the four
+segments, at most 40% of their rows, and the band, at most 75%
+(``ARRAY_CHANNEL_DENSITY``, ``ARRAY_BAND_DENSITY``). They steer global
+placement alone and are removed once it ends, since the legalizer would take
+them as hard blockages over the taps beneath; the cells that later steps add
+are legalized where they are needed. The region east of the array then holds
+the logic of the lanes, the Gram unit, the triangular update, the scorer and
+the ranker at about 71% of its rows when placed and 76% when routed, against
+56% and 60% in release 1.0, with 18.9 signal pins per um² of rows against
+14.9.
+
+.. table:: Signal pins by edge, release 2.0
+
+   =====  =====  ========  ===================  ======  ========================
+   edge   layer  pins      span (um)            tracks  ports
+   =====  =====  ========  ===================  ======  ========================
+   west   M4     101       y 44.700 to 61.020   340     channel stream
+   east   M4     67        y 2.160 to 78.140    1,582   report stream
+   south  M5     102, clk  x 50.372 to 83.592   692     AXI4-Lite, irq, resets,
+                                                        axil_clk, clk
+   north  M5     33        x 50.372 to 127.496  1,606   scan
+   =====  =====  ========  ===================  ======  ========================
+
+Each interface keeps its edge, and the pin order within an edge follows the
+placement, as in release 1.0, so the positions differ from release 1.0's.
+The report stream's pins lie below y = 78.14 um, under the keep-out's south
+edge. ``doc/integration.rst`` lists the positions.
+
+Power grid
+----------
+
+The grid keeps its layers, straps and offsets. M9 straps of each rail stand
+10.8 um apart, VSS from x = 7.56 um and VDD from x = 10.76 um. The chip's bumps
+lie on a grid of 43.2 x 50 um, each rail's bumps on every fourth strap of that
+rail, so four columns of one rail span 3 x 43.2 um and the two rails' columns
+lie 18.4 um apart. Four columns of both rails would span 148 um between the
+outer bumps, and no pair of first straps leaves that much room on a die
+155.7 um wide. VSS, whose drop was the larger in release 1.0, keeps four
+columns, at x = 7.56, 50.76, 93.96 and 137.16 um, and VDD takes three, at
+x = 32.36, 75.56 and 118.76 um. The two rows stand at y = 27.92 and 77.92 um,
+25.76 um inside the core's south and north edges, and each bump feeds its
+strap at three points 6 um apart under its 16 um pad. With 1.5 mW for each
+SRAM, the static drop of the first routed layout (run compact2) was 2.02% on
+VDD and 1.41% on VSS, within 3% per rail, so the strap offset needed no
+setting of its own.
+
+Placement
+---------
+
+.. table:: Placement settings of release 2.0
+
+   ==============================  =======  ===============================================
+   setting                         value    reason
+   ==============================  =======  ===============================================
+   ``PLACE_DENSITY``               0.72     just above the least density that the blockages
+                                            leave feasible (0.71 to 0.72), so that the
+                                            region east of the array fills evenly
+   ``ARRAY_CHANNEL_DENSITY``       40%      the pin channels near their designed content
+   ``ARRAY_BAND_DENSITY``          75%      the band near release 1.0's content (59%)
+   routability target              0.9      the trial's global route left one gcell edge a
+                                            track over its capacity, where the placer had
+                                            put its fullest 1% at 90% of the target
+   padding                         0        as in release 1.0; one site each side would
+                                            add about a fifth to the width of the east's
+                                            cells (ten sites on average) and lift it past
+                                            85%, and the detailed router cleared its
+                                            first pass's violations within five rounds
+   ==============================  =======  ===============================================
+
+The routability target is the placer's ``-routability_target_rc_metric``, the
+ratio of routing demand to capacity at which it swells cells, 1.0 by default.
+The outline was frozen in the settings at run compact2, the first layout that
+routed: no overflow at global route, setup +21.2 ps at SS and hold +9.2 ps at
+FF on the extracted wires, and the drop within 3% on each rail
+(``runs/compact.rst``).

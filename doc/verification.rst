@@ -399,6 +399,53 @@ run resets the core in the search of pair 1 and then checks the report of
 pair 0, of other powers (E2). The degenerate case holds a pair of powers 8 and
 9, whose fields are both 2 with point 1 as A (E4).
 
+Release 2.0
+===========
+
+The same nine checks run on the compact layout with ``make
+compact-own-checks``, which points the release 1.0 targets at the patched
+copy, its synthesized netlist, the compact flow's results and
+``views/compact``, and ``make compact-layout-check`` runs the layout check on
+the routed compact database against the compact outline (die and core of
+``flow/config_compact.mk``, its utilization target of 66 +- 1% and ratio
+1.5 within 2%). The keep-out check reads the compact abstract against the
+compact core. ``make ci`` runs the layout check on the placed compact
+database.
+
+.. table:: Figures of release 2.0, run compact2
+
+   ======================  ==============================================  =================================
+   figure                  value                                           run
+   ======================  ==============================================  =================================
+   SLVT share              6.6% of the layout's cells, 19.1% of its        compact2
+                           synthesized netlist
+   clock-gated flip-flops  98.2% (6,699 of 6,820), both netlists           compact2
+   full-load power         12.48 mW standard cells, macros 7.86 mW         compact2, typical
+   partial-load power      5.24 mW, 42.0% of full load                     compact2, typical
+   idle power              1.36 mW, 10.9% of full load                     compact2, typical
+   clk insertion, slow     247.9 to 285.6 ps, mean 268.0, skew 37.7        compact2
+   clk insertion, typical  174.0 to 203.1 ps, mean 190.5, skew 29.1        compact2
+   clk insertion, fast     133.0 to 157.3 ps, mean 146.7, skew 24.3        compact2
+   clock means apart       13.5 ps slow, 14.4 ps typical, 13.2 ps fast     compact2
+   scan shift              16 chains of 426 to 427 flip-flops pass         compact2
+   reset from X            no control output X after edge 2                both netlists of compact2
+   timing views            1.31, 1.08 and 0.30 ps at SS, TT and FF,        compact2, 568 port checks each
+                           in both modes
+   hand-off constraints    0.92 ps at SS and 0.29 ps at FF, in both        compact2, 568 port checks each
+                           modes
+   keep-out                square open on M1 to M4 and the implants        ``views/compact``
+   layout check            outline, utilization 65.32%, ratio 1.4714,      compact2, placed and routed
+                           keep-out, macros, 306 pins on their sides,
+                           16 chains, scan enables, signals on M2 to M7
+   ======================  ==============================================  =================================
+
+The first run of the layout check on the routed compact database failed:
+repair had put inverter pairs on the scan enables of nine clock gates, and
+the check followed buffers alone. It now follows inverters too and fails when
+their count is odd. It passes on the compact layout and on both earlier
+releases, and failed on a copy of the compact database with one inverter
+added before the test enable of ``clockgate$_249``.
+
 Not covered
 ===========
 

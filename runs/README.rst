@@ -18,6 +18,10 @@ Runs
    release2  commit 7c6858f  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
    eco1      commit 8fd9b06  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
    release3  commit c31e1ae  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
+   compact0  not recorded    global route   +11.2     0         n/a        0         n/a  15,372      n/a
+   compact1  not recorded    global route   +9.8      0         n/a        1         n/a  15,372      n/a
+   compact2  commit 8e5c2bf  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
+   check1    commit 42f9ef9  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -37,7 +41,13 @@ functional ECO on the routed database of release 1.0, signed off with its own
 configuration (``signoff/csi_engine_eco1.toml``); its row counts the ECO
 layout's cells. Release3, also in ``eco1.rst``, rebuilt and signed off both
 releases from a fresh clone in one ``make signoff``; its row gives release
-1.1, and release 1.0 came out as in release1.
+1.1, and release 1.0 came out as in release1. ``compact.rst`` is release 2.0,
+the layout of release 1.1's netlist in the compact outline: compact0 placed it
+without the array's blockages, compact1 was the trial of the chosen outline
+at global route, and compact2 the first layout that routed, frozen and signed
+off. Their WNS at global route is the router's estimate after repair.
+Check1 rebuilt releases 1.0 and 1.1 with the flow scripts of release 2.0 and
+gave both routed DEFs byte for byte.
 
 RTL freeze
 ==========
