@@ -22,6 +22,7 @@ Runs
    compact1  not recorded    global route   +9.8      0         n/a        1         n/a  15,372      n/a
    compact2  commit 8e5c2bf  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
    check1    commit 42f9ef9  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release4  commit 932c48b  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -47,7 +48,10 @@ without the array's blockages, compact1 was the trial of the chosen outline
 at global route, and compact2 the first layout that routed, frozen and signed
 off. Their WNS at global route is the router's estimate after repair.
 Check1 rebuilt releases 1.0 and 1.1 with the flow scripts of release 2.0 and
-gave both routed DEFs byte for byte.
+gave both routed DEFs byte for byte. Release4, also in ``compact.rst``, rebuilt
+and signed off all three releases from a fresh clone in one ``make signoff``
+at the release bars in 84 minutes; its row gives release 2.0, and releases 1.0
+and 1.1 came out as in release3.
 
 RTL freeze
 ==========

@@ -21,6 +21,8 @@ threads.
                                whole and at the release bars, and every own check
    check1      42f9ef9         the shared flow scripts leave the layouts of releases 1.0 and
                                1.1 byte for byte
+   release4    932c48b         ``make signoff`` from a fresh clone rebuilds and signs off all
+                               three layouts at the release bars, byte for byte
    ==========  ==============  ================================================================
 
 Compact0 and compact1 ran on settings that were not committed; their
@@ -265,6 +267,32 @@ a separate build folder at eight threads. Both routed DEFs equal those of
 runs release3 and eco1 byte for byte (``cmp``), and the synthesis of the
 patched sources gave the same netlist. The layout checks of releases 1.0
 (placed) and 1.1 (ECO database) pass with the layout check of commit 1724df6.
+
+Release4: all three releases from a fresh clone
+================================================
+
+A fresh clone of commit 932c48b beside the lock, with an empty build folder,
+ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--release COMPACT_SIGNOFF_FLAGS=--release``. It took
+84 min 9 s and ended with exit 0, after rebuilding release 1.0's layout, the
+ECO of release 1.1 and the compact layout of release 2.0, their hand-off sets
+and equivalence, and running each sign-off at the release bars, the own checks
+of each and the layout checks of the ECO and compact layouts.
+
+::
+
+   SIGNOFF PASS csi_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks passed
+   SIGNOFF PASS csi_engine_eco1: 31 passed; not applicable: antenna, levels, faults
+   own checks passed
+   Layout check: passed
+   SIGNOFF PASS csi_engine_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks passed
+   Layout check: passed
+
+The three routed DEFs equal those of the main build byte for byte (``cmp``):
+releases 1.0 and 1.1 as in runs release3 and eco1, release 2.0 as in compact2.
+The record check of each release passed within 2% of ``runs/signoff.csv``.
 
 What failed or went unchecked
 =============================
