@@ -47,7 +47,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan outline place cts grt route views image equivalence equivalence-synth early bench sim model unit layout-check ci signoff signoff-1.0 clean FORCE
+.PHONY: all synth floorplan outline place cts grt route views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 clean FORCE
 
 all: synth
 
@@ -244,18 +244,27 @@ unit:
 	@echo "unit: $$(grep -c '^pass' $(UNIT_LOGS)/summary) passed, $$(grep -c '^FAIL' $(UNIT_LOGS)/summary) failed"
 	@! grep -q '^FAIL' $(UNIT_LOGS)/summary
 
+# The checks that need no layout run beside the flow of release 1.0, each stream in order and with
+# its output kept together; the flow of release 2.0 then needs the netlist of release 1.0 and the
+# patched copy of release 1.1.
 ci:
-	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory model
-	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory eco-bench
-	$(MAKE) --no-print-directory eco-model
-	$(MAKE) --no-print-directory eco-unit
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory layout-check
-	$(MAKE) --no-print-directory compact-ci
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-checks ci-flow
+	$(MAKE) --no-print-directory compact-ci-flow
+
+ci-checks:
+	$(MAKE) --no-print-directory -j1 bench
+	$(MAKE) --no-print-directory -j1 model
+	$(MAKE) --no-print-directory -j1 unit
+	$(MAKE) --no-print-directory -j1 eco-bench
+	$(MAKE) --no-print-directory -j1 eco-model
+	$(MAKE) --no-print-directory -j1 eco-unit
+	$(MAKE) --no-print-directory -j1 compact-bench
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 place
+	$(MAKE) --no-print-directory -j1 equivalence
+	$(MAKE) --no-print-directory -j1 early
+	$(MAKE) --no-print-directory -j1 layout-check
 
 # All three releases: the sign-off and the own checks all run, and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record

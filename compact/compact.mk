@@ -19,7 +19,7 @@ COMPACT_OVERRIDES = ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) CONFIG=$(COMPACT_CONFIG
 
 ifeq ($(NETLIST),$(ECO_BASE_NETLIST))
 
-.PHONY: compact-outline compact-bench compact-place compact-grt compact-route compact-views compact-equivalence \
+.PHONY: compact-ci-flow compact-outline compact-bench compact-place compact-grt compact-route compact-views compact-equivalence \
 	compact-early compact-layout-check compact-placed-check compact-own-checks compact-image compact-maps compact-signoff compact-ci
 
 compact = $(MAKE) --no-print-directory $(COMPACT_OVERRIDES)
@@ -84,6 +84,9 @@ compact-signoff: compact-route
 # what CI runs of release 2.0: the bench, and the flow through placement with its checks
 compact-ci:
 	$(MAKE) --no-print-directory compact-bench
+	$(MAKE) --no-print-directory compact-ci-flow
+
+compact-ci-flow:
 	$(MAKE) --no-print-directory compact-place
 	$(MAKE) --no-print-directory compact-equivalence
 	$(MAKE) --no-print-directory compact-early
