@@ -560,7 +560,10 @@ registers with a reset are held open while ``core_rst`` is high. Types are in ``
                                    ranker
    rank_list (4 x rank_entry_t)    ranker, report    sorted list
    rpt_load, rpt_header (64)       sequencer,        move the list into the report buffer
-                                   report            (only while rpt_full is low)
+                                   report            (only while rpt_full is low, and no earlier
+                                                     than two cycles after pair_release, so that
+                                                     the sequencer goes idle only once the store
+                                                     has dropped pair_ready)
    rpt_power (64)                  sequencer,        release 1.1: both points' power fields, copied
                                    report            at the search start and cleared by core_rst;
                                                      taken into the report buffer with rpt_load

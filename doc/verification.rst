@@ -299,6 +299,10 @@ project's simulator, each in a few seconds.
                     the two cycles of each entry that it forms
    ``sequencer``    a search starts only when a pair waits with     ``search_start``, counted before
                     ENABLE set, also right after a core reset       and after a core reset
+   ``sequencer``    the report is loaded no earlier than two        ``rpt_load`` against the cycle of
+                    cycles after ``pair_release``, so that the      ``pair_release``
+                    sequencer goes idle only once the store has
+                    dropped ``pair_ready`` (``doc/plan.rst``)
    ===============  ==============================================  ====================================
 
 On the RTL all five benches pass. The ``tri_update`` bench counts 224, 576, 0
@@ -334,6 +338,8 @@ original, and to pass again on the real file.
                                                                     after a core reset, FAIL
    ``tri_update``   ``csi_tri_update`` with ``read_word1`` stuck    A-factor read in every cycle, before
                     at 1 in the factor request                      the first slot too, FAIL
+   ``sequencer``    ``csi_sequencer`` without ``~pair_release_q``   report loaded 1 cycle after the
+                    in ``finish_done``                              release, four times, FAIL
    ===============  ==============================================  ====================================
 
 A second draw of mutants (``--seed 2``) left two survivors. A write of 0 to
@@ -343,9 +349,12 @@ bench, which counts the starts around a core reset. A third draw
 (``--seed 3``) left five. The ``gram`` bench catches three of them (the x10
 entry clocked in every slot cycle, and a layer-1 operand load of B-pass
 cycle 4 at rank 1), and the ``tri_update`` bench, which now counts the
-A-factor reads, catches a fourth. The fifth lets the sequencer finish in the
-cycle of the pair release rather than after it, which loads the report one
-cycle earlier and breaks no stated rule, so it has no test.
+A-factor reads, catches a fourth. The fifth (survivor 100) lets the sequencer
+finish in the cycle of the pair release rather than after it, which loads the
+report one cycle earlier. It broke no stated rule at first; the plan now
+states the rule that the term keeps (the sequencer goes idle only once the
+store has dropped ``pair_ready``), and the ``sequencer`` bench checks it and
+fails on that mutant.
 
 Release 1.1
 ===========

@@ -215,6 +215,10 @@ module csi_sequencer_tb;
         if (releases != 1) begin
           fail($sformatf("%0d releases", releases));
         end
+        // the sequencer goes idle only once the store has seen the release and dropped pair_ready
+        if (cycle < release_cycle + 2) begin
+          fail($sformatf("report loaded %0d cycles after the release", cycle - release_cycle));
+        end
         if (token_total == 0 && rank_count != 0) begin
           fail("empty search with entries");
         end
