@@ -310,11 +310,14 @@ $(OWN_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
 	{ grep -E -v $(OWN_NOISE) $(2) || true; } && exit $${status:-0}
 
-.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc own-keepout
+.PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc own-handoff-sdc-tt own-keepout
+
+# all of them by default; OWN_CHECK_LIST=NAME runs one (handoff-sdc-tt too), in any release's own-checks target
+OWN_CHECK_LIST := slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout
 
 own-checks:
 	@failed=""; \
-	for check in slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout; do \
+	for check in $(OWN_CHECK_LIST); do \
 		$(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -365,18 +368,27 @@ own-views: $(OWN_SEQUENTIAL_LIBS)
 # takes the one nearest the mean arrival at its own corner, so the two may differ by a picosecond or two.
 HANDOFF_LIMIT_PS := 2.0
 
+# The corners that the own checks compare; TT is the target below, which release 2.0's hand-off constraints
+# miss by 2.65 ps, a miss that stands open (doc/verification.rst).
+HANDOFF_CORNERS := SS FF
+HANDOFF_WORK = $(OWN)/handoff
+handoff_runs = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
 own-handoff-sdc: $(OWN_SEQUENTIAL_LIBS)
 	@for file in $(addprefix $(VIEWS)/,csi_engine.def csi_engine.spef csi_engine_func.sdc csi_engine_shift.sdc) $(FINAL_DEF); do \
 		test -f $$file || { echo "FAIL handoff_sdc: $$file does not exist"; exit 1; }; done
-	rm -rf $(OWN)/handoff && mkdir -p $(OWN)/handoff
-	printf '%s\n' {func,shift}_{SS,FF}_{project,handoff} | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
+	rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
+	printf '%s\n' $(foreach run,$(handoff_runs),$(run)_project $(run)_handoff) | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
 		if [ $$3 = project ]; then design=$(FINAL_DEF) spef=$(FLOW_RESULTS)/6_final.spef sdc=constraints/$$1.sdc; \
 		else design=$(VIEWS)/csi_engine.def spef=$(VIEWS)/csi_engine.spef sdc=$(VIEWS)/csi_engine_$$1.sdc; fi; \
-		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_SDC_SIDE=$$3 OWN_WORK=$(OWN)/handoff OWN_DESIGN=$$design OWN_SPEF=$$spef \
+		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_SDC_SIDE=$$3 OWN_WORK=$(HANDOFF_WORK) OWN_DESIGN=$$design OWN_SPEF=$$spef \
 		OWN_SDC=$$sdc openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl \
-		> $(OWN)/handoff/{}.log 2>&1 || { tail -5 $(OWN)/handoff/{}.log; exit 1; }'
-	$(call own_run,tclsh scripts/slack_compare.tcl handoff_sdc $(OWN)/handoff $(HANDOFF_LIMIT_PS) \
-		'func_SS func_FF shift_SS shift_FF' project handoff,$(OWN)/handoff/compare.log)
+		> $(HANDOFF_WORK)/{}.log 2>&1 || { tail -5 $(HANDOFF_WORK)/{}.log; exit 1; }'
+	$(call own_run,tclsh scripts/slack_compare.tcl handoff_sdc $(HANDOFF_WORK) $(HANDOFF_LIMIT_PS) \
+		'$(handoff_runs)' project handoff,$(HANDOFF_WORK)/compare.log)
+
+own-handoff-sdc-tt:
+	$(MAKE) --no-print-directory own-handoff-sdc HANDOFF_CORNERS=TT HANDOFF_WORK=$(OWN)/handoff-tt
 
 # the committed abstract against the monitor's keep-out in the northeast corner of the frozen core; the
 # flow's settings may take the size from release 1.0's, so the last one set counts

@@ -140,6 +140,13 @@ mean insertions lie 13.5 ps apart at SS, against 4.6 ps in release 1.1; the
 timing views carry each tree's insertion, so a chip that times with them
 needs no change, and the chip's own 10 ps pin-skew rule of Clocks stands.
 
+Release 2.0's hand-off constraints give every port the slack of the project's
+own constraints within 0.92 ps at SS and 0.29 ps at FF (run compact2), but at
+TT the hold slack of ``scan_in[9]`` differs by 2.65 ps (run release5, over the
+project's 2 ps limit): their port budgets count from one reference register
+at every corner, and at TT another register lies nearest the mean arrival.
+Time the block's ports at TT with that margin in mind; this stands open.
+
 Hand-off set
 ============
 
@@ -504,8 +511,8 @@ lies near the mean at each corner (``-reference_pin``).
 
 Read with the hand-off DEF and parasitics alone, they give every port the
 slack of the project's own constraints to within 1.44 ps at SS and FF
-in both modes (``make own-handoff-sdc``, run route5). They were not compared
-at TT. At chip level, give the chip's two clocks at the block 27 ps of setup
+in both modes (``make own-handoff-sdc``, run route5) and 1.28 ps at TT (``make
+own-handoff-sdc-tt``, run release5). At chip level, give the chip's two clocks at the block 27 ps of setup
 and 8 ps of hold uncertainty, and 37 ps and 18 ps on paths between them.
 Derate the block's cells and nets by 0.95 early and 1.05 late, and its ten
 SRAM macros by 0.90 and 1.10. Hold ``scan_en`` at 0 in the functional mode and

@@ -217,7 +217,7 @@ Results
    timing views            1.24, 1.27 and 0.45 ps at SS, TT and FF,        route5, 568 port checks each
                            in both modes
    hand-off constraints    1.44 ps at SS and 0.90 ps at FF, in both        route5, 568 port checks each
-                           modes
+                           modes; ``own-handoff-sdc-tt``: 1.28 ps at TT    release5
    keep-out                square open on M1 to M4 and the implants        route5's committed abstract
    ======================  ==============================================  =================================
 
@@ -388,7 +388,8 @@ checks the routed wires' layers too.
    timing views            1.25, 1.31 and 0.40 ps at SS, TT and FF,        eco1, 568 port checks each
                            in both modes
    hand-off constraints    1.35 ps at SS and 0.10 ps at FF (func), 0.43    eco1, 568 port checks each
-                           and 0.10 ps (shift)
+                           and 0.10 ps (shift); ``own-handoff-sdc-tt``:    release5
+                           0.77 ps at TT
    keep-out                square open on M1 to M4 and the implants        ``views/release_1_1``
    layout check            outline, keep-out, macros, pins, 16 chains,     eco1
                            signals on M2 to M7
@@ -441,7 +442,8 @@ database.
    timing views            1.31, 1.08 and 0.30 ps at SS, TT and FF,        compact2, 568 port checks each
                            in both modes
    hand-off constraints    0.92 ps at SS and 0.29 ps at FF, in both        compact2, 568 port checks each
-                           modes
+                           modes; ``own-handoff-sdc-tt``: 2.65 ps at TT    release5, TT FAILS (open)
+                           (hold at ``scan_in[9]``), over the 2 ps limit
    keep-out                square open on M1 to M4 and the implants        ``views/compact``
    layout check            outline, utilization 65.32%, ratio 1.4714,      compact2, placed and routed
                            keep-out, macros, 306 pins on their sides,
@@ -464,8 +466,16 @@ Not covered
   checks.
 * The scan check shifts only. Capture, and the test coverage of the chains,
   are not simulated.
-* The hand-off constraints are compared at SS and FF, not at TT, and only in
-  OpenSTA. The keep-out check reads the abstract, not a monitor placed in
+* The hand-off constraints are compared only in OpenSTA. The own checks
+  compare them at SS and FF; ``make own-handoff-sdc-tt`` (and, for the other
+  releases, ``make eco-own-checks OWN_CHECK_LIST=handoff-sdc-tt`` or
+  ``make compact-own-checks OWN_CHECK_LIST=handoff-sdc-tt``) compares them at
+  TT. At TT, first run at release5, releases 1.0 and 1.1 agree within 1.28
+  and 0.77 ps, and release 2.0 FAILS: the hold slack of ``scan_in[9]``
+  differs by 2.65 ps in both modes. The hand-off constraints name one
+  reference register for all corners, and at TT the register nearest the
+  mean arrival of release 2.0's tree is another one. This miss stands open;
+  the hand-off constraints of release 2.0 are as its sign-off ran them. The keep-out check reads the abstract, not a monitor placed in
   the square.
 * The unit activity checks count reciprocal square roots, entry clocks and
   operand loads in each slot, not the cycle of each within the slot.
