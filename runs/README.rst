@@ -23,6 +23,7 @@ Runs
    compact2  commit 8e5c2bf  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
    check1    commit 42f9ef9  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
    release4  commit 932c48b  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
+   release5  commit 1acbae5  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's

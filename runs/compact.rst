@@ -23,6 +23,8 @@ threads.
                                1.1 byte for byte
    release4    932c48b         ``make signoff`` from a fresh clone rebuilds and signs off all
                                three layouts at the release bars, byte for byte
+   release5    1acbae5         the same on a new machine, in 178 minutes; the hand-off
+                               constraints compared at TT for the first time
    ==========  ==============  ================================================================
 
 Compact0 and compact1 ran on settings that were not committed; their
@@ -294,6 +296,46 @@ The three routed DEFs equal those of the main build byte for byte (``cmp``):
 releases 1.0 and 1.1 as in runs release3 and eco1, release 2.0 as in compact2.
 The record check of each release passed within 2% of ``runs/signoff.csv``.
 
+Release5: all three releases on a new machine
+=============================================
+
+The machine was replaced between sessions and the build cache with it. A fresh
+clone of commit 1acbae5 (the build inputs of 932c48b; later commits change CI
+and documents only) ran the same ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+COMPACT_SIGNOFF_FLAGS=--release`` into an empty build folder. It took
+178 min 29 s (10,709 s, against 84 min on the former machine, whose cores
+were faster; CI took 20 min 20 s here against 8 min 45 s there) and ended with
+exit 0::
+
+   SIGNOFF PASS csi_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks passed
+   SIGNOFF PASS csi_engine_eco1: 31 passed; not applicable: antenna, levels, faults
+   own checks passed
+   Layout check: passed
+   SIGNOFF PASS csi_engine_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks passed
+   Layout check: passed
+
+The former builds were lost with the machine, so the layouts were compared
+through what they are committed as: the abstracts and the six timing views of
+each release, written from the routed layouts, equal the committed
+``views/``, ``views/release_1_1/`` and ``views/compact/`` byte for byte, as
+the sign-off's rebuilt check also found.
+
+On these layouts the hand-off constraints were compared with the project's at
+TT for the first time (``make own-handoff-sdc-tt``, commit d8b8146)::
+
+   release 1.0  func_TT, shift_TT: 568 port checks, largest gap 1.28 ps (hold at s_chan_tdata[78])  PASS
+   release 1.1  func_TT, shift_TT: 568 port checks, largest gap 0.77 ps (hold at s_chan_tdata[48])  PASS
+   release 2.0  func_TT, shift_TT: 568 port checks, largest gap 2.65 ps (hold at scan_in[9])        FAIL
+
+Release 2.0's hand-off constraints name one reference register for the port
+budgets at every corner; at TT the register nearest the mean arrival of its
+tree is another, and the budgets move by 2.65 ps against the 2 ps limit. The
+miss stands open. At SS and FF the default check repeated compact2's 0.92 and
+0.29 ps with the refactored target.
+
 What failed or went unchecked
 =============================
 
@@ -311,6 +353,8 @@ What failed or went unchecked
   blockages are removed once global placement ends; the cells that later steps
   add are legalized without them (the channels held 29 to 31% when placed and
   the array 48.9% when routed).
+* The hand-off constraints of release 2.0 miss the project's at TT by
+  2.65 ps (run release5); the own checks compare SS and FF.
 * One outline was trialled, and it routed; the smaller outline of the sizing
   (157.896 x 103.680 um) was not laid out.
 * The congestion map is the project's own count of guides over tracks, not the
