@@ -12,6 +12,12 @@ SHELL := /bin/bash
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONFIG := signoff/csi_engine.toml
 
+# constraints of both modes, and the core clock's period in them; the speed grade has its own
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CORE_PERIOD_PS := 904.22
+CORE_PERIOD_NS := 0.90422
+
 SYNTH_DIR ?= build/synth
 NETLIST := $(SYNTH_DIR)/csi_engine.v
 
@@ -20,11 +26,12 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/csi_engine/base
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_SETTINGS :=
 FLOW_INPUTS := $(FLOW_CONFIG) $(FLOW_SETTINGS) $(addprefix flow/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
-	place.tcl checks.tcl) constraints/func.sdc constraints/shift.sdc
-CTS_INPUTS := flow/cts.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl constraints/func.sdc
+	place.tcl checks.tcl) $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS := flow/cts.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(FUNC_SDC)
 ROUTE_INPUTS := flow/route.mk flow/layer_rc.tcl flow/vt_recovery.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+	SDC_FILE=$(CURDIR)/$(FUNC_SDC) CLOCK_TREE_SDC=$(CURDIR)/$(FUNC_SDC) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
@@ -47,16 +54,16 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan outline place cts grt route views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 clean FORCE
+.PHONY: all synth floorplan outline place cts grt route paths maps views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 clean FORCE
 
 all: synth
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,$(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
+	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc,$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 || \
 		{ tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/figures.txt
 
@@ -70,7 +77,7 @@ $(FLOW_WORK)/ready: $(FLOW_WORK)/inputs.sha256
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_RESULTS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	touch $@
 
 floorplan: $(FLOW_WORK)/ready
@@ -118,6 +125,29 @@ route: $(FLOW_WORK)/route.ready
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	$(call export_layout,$<,$@,$(FLOW_RESULTS)/6_final.v)
 
+# setup endpoints under PATHS_SLACK_PS of slack grouped by unit and limiting stage, for the run records, at
+# PATHS_STAGE (3_place or 5_1_grt)
+PATHS_STAGE ?= 3_place
+PATHS_SLACK_PS ?= 0
+
+paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_groups.tcl RUN_LOG_NAME_STEM=path_groups \
+		PATHS_ODB=$(PATHS_STAGE).odb PATHS_SDC=$(PATHS_STAGE).sdc PATHS_SLACK_PS=$(PATHS_SLACK_PS) | grep -E '^(Path groups|\[ERROR)'
+	cat $(FLOW_WORK)/reports/asap7/csi_engine/base/path_groups.rpt | sed -n '1,/^$$/p'
+
+# the congestion map of the global route and the utilization and pin density by region of the placement,
+# for the run records: in the maps folder beside the flow's, with the map as a picture
+MAPS = $(dir $(FLOW_WORK))maps
+
+maps:
+	mkdir -p $(MAPS)
+	python3 scripts/congestion_map.py $(FLOW_RESULTS)/route.guide $(FLOW_RESULTS)/3_place.def \
+		$(MAPS)/congestion.ppm $(KEEPOUT_SIZE) $(FLOW_HOME)/platforms/asap7/lef > $(MAPS)/congestion.txt
+	convert $(MAPS)/congestion.ppm -colors 64 $(MAPS)/congestion.png
+	OWN_DESIGN=$(FLOW_RESULTS)/3_place.def openroad -no_init -no_splash -threads $(THREADS) -exit \
+		scripts/region_utilization.tcl 2>&1 | grep -E '^(region|FAIL)' > $(MAPS)/regions.txt
+	cat $(MAPS)/congestion.txt $(MAPS)/regions.txt
+
 # hand-off views: the abstract and a timing view for each mode and corner, each in a session of its own,
 # from the mode's constraints without input drivers
 VIEWS := build/views
@@ -126,8 +156,13 @@ VIEW_LIB_LISTS := SS=WC_NLDM_LIB_FILES TT=TC_NLDM_LIB_FILES FF=BC_NLDM_LIB_FILES
 view_libs = $$($(ORFS) print-$(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEW_LIB_LISTS))) print-MACRO_LIBS | sed 's/^[A-Z_]*: //')
 TIMING_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/csi_engine_shift_%.lib)
 
-HANDOFF := $(VIEWS)/csi_engine.gds $(VIEWS)/csi_engine.v $(VIEWS)/csi_engine.spef $(VIEWS)/csi_engine.def \
-	$(VIEWS)/csi_engine_func.sdc $(VIEWS)/csi_engine_shift.sdc
+# The hand-off constraints of a mode name one reference register for every corner, or with
+# HANDOFF_SDC_CORNERS one for each corner listed, in a file of each corner's own.
+HANDOFF_SDC_CORNERS :=
+HANDOFF_SDCS = $(if $(HANDOFF_SDC_CORNERS),$(foreach mode,func shift,$(HANDOFF_SDC_CORNERS:%=$(VIEWS)/csi_engine_$(mode)_%.sdc)),\
+	$(VIEWS)/csi_engine_func.sdc $(VIEWS)/csi_engine_shift.sdc)
+HANDOFF = $(VIEWS)/csi_engine.gds $(VIEWS)/csi_engine.v $(VIEWS)/csi_engine.spef $(VIEWS)/csi_engine.def $(HANDOFF_SDCS)
+mode_sdc = $(if $(filter func%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 
 views: route
 	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(TIMING_VIEWS) $(HANDOFF)
@@ -145,18 +180,22 @@ $(VIEWS)/csi_engine.v: $(FINAL_DEF)
 
 # Each mode's constraints are written back out by the timer once they are read on the routed block, so that
 # the hand-off names no file outside it. The input drivers lose the name of the slow library, so that the
-# driver cell is taken from whichever corner is loaded.
-$(VIEWS)/csi_engine_func.sdc $(VIEWS)/csi_engine_shift.sdc: $(VIEWS)/csi_engine_%.sdc: constraints/%.sdc \
-		$(FLOW_RESULTS)/6_final.odb flow/handoff_sdc.tcl
+# driver cell is taken from whichever corner is loaded. A file of one corner loads that corner alone.
+$(HANDOFF_SDCS): $(VIEWS)/csi_engine_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_RESULTS)/6_final.odb flow/handoff_sdc.tcl
 	@mkdir -p $(dir $@)
 	HANDOFF_LIBS_SS="$(call view_libs,SS)" HANDOFF_LIBS_TT="$(call view_libs,TT)" HANDOFF_LIBS_FF="$(call view_libs,FF)" \
-		HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC_IN=$< \
+		$(if $(word 2,$(subst _, ,$*)),HANDOFF_CORNERS=$(word 2,$(subst _, ,$*))) \
+		HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC_IN=$(call mode_sdc,$*) \
 		HANDOFF_SDC=$@.written $(write_constraints) > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
-	{ echo "# $* mode of the routed csi_engine, written by make views from constraints/$*.sdc"; \
+	{ echo "# $(subst _, mode at ,$*)$(if $(word 2,$(subst _, ,$*)),, mode) of the routed csi_engine, written by make views from $(call mode_sdc,$*)"; \
 		grep -v -E '^# (generated-by|libraries):' $@.written | sed -E 's/ -library [^ ]+//'; } > $@
 	rm $@.written
 
-$(VIEWS)/views_func.sdc $(VIEWS)/views_shift.sdc: $(VIEWS)/views_%.sdc: constraints/%.sdc
+$(VIEWS)/views_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/views_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -343,9 +382,9 @@ own-clock-gating: $(OWN_SEQUENTIAL_LIBS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) $(OWN_TCL) scripts/clock_gating.tcl,$(OWN)/clock_gating_$(OWN_LAYOUT).log)
 
 own-clock-tree: $(OWN_SEQUENTIAL_LIBS)
-	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=SS OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_SS.log)
-	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=TT OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_TT.log)
-	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CORNER=FF OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_FF.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_CORNER=SS OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_SS.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_CORNER=TT OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_TT.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_CORNER=FF OWN_WORK=$(OWN)/clock_tree $(OWN_TCL) scripts/clock_tree.tcl,$(OWN)/clock_tree_FF.log)
 
 # The committed views of both modes in a top of their own against the routed block, port by port at each
 # corner. Each side runs in a session of its own.
@@ -355,7 +394,7 @@ own-views: $(OWN_SEQUENTIAL_LIBS)
 	@test -f $(FINAL_DEF) || { echo "FAIL views_match: there is no routed layout"; exit 1; }
 	rm -rf $(OWN)/views && mkdir -p $(OWN)/views
 	printf '%s\n' {func,shift}_{SS,TT,FF}_{flat,view} | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
-		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_VIEW_SIDE=$$3 OWN_WORK=$(OWN)/views OWN_DESIGN=$(FINAL_DEF) \
+		OWN_MODE=$$1 OWN_PERIOD_PS=$(CORE_PERIOD_PS) OWN_CORNER=$$2 OWN_VIEW_SIDE=$$3 OWN_WORK=$(OWN)/views OWN_DESIGN=$(FINAL_DEF) \
 		OWN_SPEF=$(FLOW_RESULTS)/6_final.spef OWN_VIEWS=$(COMMITTED_VIEWS) OWN_NETLIST=$(FLOW_RESULTS)/6_final.v \
 		openroad -no_init -no_splash -threads 1 -exit scripts/views_check.tcl > $(OWN)/views/{}.log 2>&1 || \
 		{ tail -5 $(OWN)/views/{}.log; exit 1; }'
@@ -375,12 +414,14 @@ HANDOFF_WORK = $(OWN)/handoff
 handoff_runs = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 own-handoff-sdc: $(OWN_SEQUENTIAL_LIBS)
-	@for file in $(addprefix $(VIEWS)/,csi_engine.def csi_engine.spef csi_engine_func.sdc csi_engine_shift.sdc) $(FINAL_DEF); do \
+	@for file in $(addprefix $(VIEWS)/,csi_engine.def csi_engine.spef) $(HANDOFF_SDCS) $(FINAL_DEF); do \
 		test -f $$file || { echo "FAIL handoff_sdc: $$file does not exist"; exit 1; }; done
 	rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
 	printf '%s\n' $(foreach run,$(handoff_runs),$(run)_project $(run)_handoff) | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
-		if [ $$3 = project ]; then design=$(FINAL_DEF) spef=$(FLOW_RESULTS)/6_final.spef sdc=constraints/$$1.sdc; \
-		else design=$(VIEWS)/csi_engine.def spef=$(VIEWS)/csi_engine.spef sdc=$(VIEWS)/csi_engine_$$1.sdc; fi; \
+		if [ $$3 = project ]; then design=$(FINAL_DEF) spef=$(FLOW_RESULTS)/6_final.spef; \
+			if [ $$1 = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+		else design=$(VIEWS)/csi_engine.def spef=$(VIEWS)/csi_engine.spef \
+			sdc=$(VIEWS)/csi_engine_$$1$(if $(HANDOFF_SDC_CORNERS),_$$2).sdc; fi; \
 		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_SDC_SIDE=$$3 OWN_WORK=$(HANDOFF_WORK) OWN_DESIGN=$$design OWN_SPEF=$$spef \
 		OWN_SDC=$$sdc openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl \
 		> $(HANDOFF_WORK)/{}.log 2>&1 || { tail -5 $(HANDOFF_WORK)/{}.log; exit 1; }'
@@ -411,7 +452,7 @@ own-reset-x: $(NETLIST_MODELS)
 $(POWER_WORK)/%.window: $(RTL) $(BENCH_FILE) scripts/activity_window.tcl
 	mkdir -p $(dir $@)
 	$(call simulate,+test=$* $(BENCH_ARGS)) > $(POWER_WORK)/$*.rtl.log 2>&1 || { tail -5 $(POWER_WORK)/$*.rtl.log; exit 1; }
-	tclsh scripts/activity_window.tcl $* $(POWER_WORK)/$*.rtl.log > $@
+	tclsh scripts/activity_window.tcl $* $(POWER_WORK)/$*.rtl.log $(CORE_PERIOD_NS) > $@
 
 # The dump of every cell pin runs to gigabytes, so it is compressed on its way to the disk. A run that
 # fails before it opens the dump would leave the compressor waiting, so the pipe is then closed by hand.
@@ -424,12 +465,12 @@ $(POWER_WORK)/%.vcd.gz: $(POWER_WORK)/%.window $(OWN_NETLIST) $(NETLIST_MODELS) 
 	grep "activity window" $(POWER_WORK)/$*.gate.log
 
 $(POWER_WORK)/parasitics.done: $(OWN_DEF) $(OWN_SEQUENTIAL_LIBS)
-	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_WORK=$(POWER_WORK) OWN_RUNS= \
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_WORK=$(POWER_WORK) OWN_RUNS= \
 		openroad -no_init -no_splash -threads 1 -exit scripts/power.tcl,$(POWER_WORK)/parasitics.log)
 	touch $@
 
 $(POWER_WORK)/%.power: $(POWER_WORK)/%.vcd.gz $(POWER_WORK)/parasitics.done $(OWN_SEQUENTIAL_LIBS) scripts/power.tcl
-	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_WORK=$(POWER_WORK) OWN_RUNS=$* OWN_SCOPE=activity_tb/bench/dut \
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_WORK=$(POWER_WORK) OWN_RUNS=$* OWN_SCOPE=activity_tb/bench/dut \
 		openroad -no_init -no_splash -threads 1 -exit scripts/power.tcl,$(POWER_WORK)/$*.power.log)
 
 .PRECIOUS: $(POWER_WORK)/%.window $(POWER_WORK)/%.vcd.gz
@@ -442,7 +483,7 @@ $(VIEWS)/csi_engine_scan_chains.txt: $(SCAN_ORDER)
 # the measured power for the hand-off, naming the commit that built it
 $(VIEWS)/csi_engine_power.rst: $(POWER_RUNS:%=$(POWER_WORK)/%.power) $(VIEWS)/csi_engine.v scripts/power_table.tcl
 	tclsh scripts/power_table.tcl $(POWER_WORK) $(VIEWS)/csi_engine.v \
-		"$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')" > $@
+		"$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')" $(CORE_PERIOD_NS) > $@
 
 own-power:
 	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
@@ -453,3 +494,6 @@ include eco/eco.mk
 
 # release 2.0
 include compact/compact.mk
+
+# release 3.0
+include fast/fast.mk

@@ -66,13 +66,7 @@ compact-image: compact-route
 # the congestion map of the global route and the utilization and pin density by region of the placement,
 # for the run records: in $(COMPACT)/maps, with the map as a picture
 compact-maps:
-	mkdir -p $(COMPACT)/maps
-	python3 scripts/congestion_map.py $(COMPACT_RESULTS)/route.guide $(COMPACT_RESULTS)/3_place.def \
-		$(COMPACT)/maps/congestion.ppm $(KEEPOUT_SIZE) $(FLOW_HOME)/platforms/asap7/lef > $(COMPACT)/maps/congestion.txt
-	convert $(COMPACT)/maps/congestion.ppm -colors 64 $(COMPACT)/maps/congestion.png
-	OWN_DESIGN=$(COMPACT_RESULTS)/3_place.def openroad -no_init -no_splash -threads $(THREADS) -exit \
-		scripts/region_utilization.tcl 2>&1 | grep -E '^(region|FAIL)' > $(COMPACT)/maps/regions.txt
-	cat $(COMPACT)/maps/congestion.txt $(COMPACT)/maps/regions.txt
+	$(compact) maps
 
 compact-signoff: compact-route
 	$(MAKE) --no-print-directory compact-views

@@ -1,13 +1,15 @@
-# a mode's constraints resolved on the routed block, with every corner loaded as in sign-off, so that the
-# port budgets name the register that the mean clock arrival picks instead of the procedure that finds it
-define_corners SS TT FF
-foreach corner {SS TT FF} {
+# a mode's constraints resolved on the routed block, with the corners of HANDOFF_CORNERS loaded (every corner,
+# as in sign-off, by default), so that the port budgets name the register that the mean clock arrival picks
+# instead of the procedure that finds it
+set corners [expr {[info exists ::env(HANDOFF_CORNERS)] ? $::env(HANDOFF_CORNERS) : {SS TT FF}}]
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env(HANDOFF_LIBS_$corner) {
     read_liberty -corner $corner $lib
   }
 }
 read_db $::env(HANDOFF_ODB)
-foreach corner {SS TT FF} {
+foreach corner $corners {
   read_spef -corner $corner $::env(HANDOFF_SPEF)
 }
 

@@ -184,6 +184,8 @@ foreach vt {SL L R} {
     note $report [format "%-2s cells %6d -> %6d" $vt [dict get $counts_before $vt] [dict get $counts_after $vt]]
 }
 close $report
-if {$setup_after < $setup_floor - 1e-3 || $hold_after < $hold_floor - 1e-3} {
+# A swap changes the input load of cells beside the paths as well, which can move the worst slack by a few
+# femtoseconds where no swapped cell lies on its path, so the floors hold to 0.01 ps.
+if {$setup_after < $setup_floor - 0.01 || $hold_after < $hold_floor - 0.01} {
     utl::error FLW 960 "Leakage recovery left setup at $setup_after or hold at $hold_after ps."
 }

@@ -1,8 +1,7 @@
 # Prints the plusargs of a power window from the bench's figures in an RTL run's log.
 # Searches are measured from 2,000 cycles after the pair completes, past the first A pass, for 20,000
 # cycles; the idle run's own window is 20,000 cycles.
-lassign $argv run log
-set period_ns 0.90422
+lassign $argv run log period_ns
 set figures [dict create]
 set file [open $log]
 while {[gets $file line] >= 0} {

@@ -6,13 +6,13 @@ file mkdir $work
 
 # The plan times the core clock with 27 ps of uncertainty and no skew allowance, and the sign-off's clock
 # check keeps port registers within 5% of the period of the mean arrival on ASAP7. Every register of a clock
-# is held to that 5% (45.2 ps) as a spread, and the two clocks, which share edges, to it between their means.
-set period_ps 904.22
-set limit_ps [expr {0.05 * $period_ps}]
-
+# is held to that 5% (45.2 ps at 904.22 ps) as a spread, and the two clocks, which share edges, to it
+# between their means.
 read_corner_libraries $corner
 set block [load_design $::env(OWN_DESIGN)]
-read_sdc constraints/func.sdc
+read_sdc $::env(OWN_FUNC_SDC)
+set period_ps [get_property [get_clocks clk] period]
+set limit_ps [expr {0.05 * $period_ps}]
 
 # parasitics: extracted from the wires where the layout is routed, else estimated from the placement
 set routed 0

@@ -10,7 +10,7 @@ set started [clock seconds]
 read_corner_libraries TT
 set design $::env(OWN_DESIGN)
 set block [load_design $design]
-read_sdc constraints/func.sdc
+read_sdc $::env(OWN_FUNC_SDC)
 
 # Parasitics are extracted once for each layout where it is routed, else estimated from the placement.
 set routed 0

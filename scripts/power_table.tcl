@@ -1,7 +1,9 @@
-# The measured power of the routed block for the hand-off, as a table: WORK NETLIST COMMIT
+# The measured power of the routed block for the hand-off, as a table: WORK NETLIST COMMIT PERIOD_NS
 package require json
-lassign $argv work netlist commit
-set period_ns 0.904
+lassign $argv work netlist commit period_ns
+
+# the bench's clk period, whose half it rounds to its 1 ps step
+set period_ns [expr {2 * round(1000 * $period_ns / 2) / 1000.0}]
 
 proc read_file {path} {
     if {![file exists $path]} {
@@ -52,7 +54,7 @@ puts "hand-off netlist [file tail $netlist], built at commit $commit, with extra
 puts "parasitics and propagated clocks. Activity comes from a four-state simulation"
 puts "of that netlist in each testbench run, annotated on every cell pin over the"
 puts "window given, in ns from the start of the run. The testbench rounds the clk half"
-puts "period to its 1 ps step, so clk runs at 904 ps in these runs."
+puts "period to its 1 ps step, so clk runs at [format %.0f [expr {1000 * $period_ns}]] ps in these runs."
 puts "Standard cells include the clock tree. Macro power is the SRAM models' own"
 puts "figure over the same window."
 puts ""

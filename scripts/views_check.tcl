@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load_design.tcl]
 
 set ::views_mode $::env(OWN_MODE)
+set ::views_period $::env(OWN_PERIOD_PS)
 set corner $::env(OWN_CORNER)
 set side $::env(OWN_VIEW_SIDE)
 set table $::env(OWN_WORK)/${::views_mode}_${corner}_$side.txt

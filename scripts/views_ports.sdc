@@ -3,8 +3,8 @@
 # on-chip variation
 
 set shift [expr {$::views_mode eq "shift"}]
-create_clock -name clk -period [expr {$shift ? 5000 : 904.22}] [get_ports clk]
-create_clock -name axil_clk -period [expr {$shift ? 5000 : 1808.44}] [get_ports axil_clk]
+create_clock -name clk -period [expr {$shift ? 5000 : $::views_period}] [get_ports clk]
+create_clock -name axil_clk -period [expr {$shift ? 5000 : 2 * $::views_period}] [get_ports axil_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 set_propagated_clock [all_clocks]
