@@ -48,13 +48,14 @@ RESET_X_ARGS :=
 COMMITTED_VIEWS := views
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes, so stages follow content.
+# The new hash is written under the shell's process number, since CI's streams can stamp the same copy.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).$$$$.new; \
+		if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 endef
 
-.PHONY: all synth floorplan outline place cts grt route paths maps views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 clean FORCE
+.PHONY: all synth floorplan outline place cts grt route paths maps views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 signoff-1.x compact-signoff-stream fast-signoff-stream clean FORCE
 
 all: synth
 
@@ -181,12 +182,24 @@ $(VIEWS)/csi_engine.v: $(FINAL_DEF)
 # Each mode's constraints are written back out by the timer once they are read on the routed block, so that
 # the hand-off names no file outside it. The input drivers lose the name of the slow library, so that the
 # driver cell is taken from whichever corner is loaded. A file of one corner loads that corner alone.
+# HANDOFF_SDC_TIMER=openroad writes them with OpenROAD's timer from the DEF, on the sequential Liberty of
+# the own checks, so that the register that the mean arrival picks is the one that the project's
+# constraints pick in OpenSTA: registers whose mean arrivals tie can differ by picoseconds in their early
+# and late arrivals, and the router's timer broke such a tie the other way at SS (run fast1).
+HANDOFF_SDC_TIMER := router
+handoff_libs = $(if $(filter openroad,$(HANDOFF_SDC_TIMER)),$$(echo $(call view_libs,$(1)) | \
+	sed -E 's|[^ ]*/(asap7sc7p5t_SEQ_[^ ]*\.lib)|$(OWN_LIBERTY)/\1|g'),$(call view_libs,$(1)))
+handoff_timer = $(if $(filter openroad,$(HANDOFF_SDC_TIMER)),\
+	HANDOFF_DEF=$(FINAL_DEF) HANDOFF_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl,$(write_constraints))
+
 $(HANDOFF_SDCS): $(VIEWS)/csi_engine_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_RESULTS)/6_final.odb flow/handoff_sdc.tcl
 	@mkdir -p $(dir $@)
-	HANDOFF_LIBS_SS="$(call view_libs,SS)" HANDOFF_LIBS_TT="$(call view_libs,TT)" HANDOFF_LIBS_FF="$(call view_libs,FF)" \
+	$(if $(filter openroad,$(HANDOFF_SDC_TIMER)),$(MAKE) --no-print-directory $(OWN_SEQUENTIAL_LIBS) $(FINAL_DEF))
+	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_TT="$(call handoff_libs,TT)" HANDOFF_LIBS_FF="$(call handoff_libs,FF)" \
 		$(if $(word 2,$(subst _, ,$*)),HANDOFF_CORNERS=$(word 2,$(subst _, ,$*))) \
 		HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC_IN=$(call mode_sdc,$*) \
-		HANDOFF_SDC=$@.written $(write_constraints) > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+		HANDOFF_SDC=$@.written $(handoff_timer) > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
 	{ echo "# $(subst _, mode at ,$*)$(if $(word 2,$(subst _, ,$*)),, mode) of the routed csi_engine, written by make views from $(call mode_sdc,$*)"; \
 		grep -v -E '^# (generated-by|libraries):' $@.written | sed -E 's/ -library [^ ]+//'; } > $@
 	rm $@.written
@@ -283,11 +296,13 @@ unit:
 	@echo "unit: $$(grep -c '^pass' $(UNIT_LOGS)/summary) passed, $$(grep -c '^FAIL' $(UNIT_LOGS)/summary) failed"
 	@! grep -q '^FAIL' $(UNIT_LOGS)/summary
 
-# The checks that need no layout run beside the flow of release 1.0, each stream in order and with
-# its output kept together; the flow of release 2.0 then needs the netlist of release 1.0 and the
-# patched copy of release 1.1.
+# The checks that need no layout run beside the flow of release 1.0 and the checks and flow of release
+# 3.0, each stream in order and with its output kept together; the patched copies come first, since
+# two streams read them. The flow of release 2.0 then needs the netlist of release 1.0 and the patched
+# copy of release 1.1.
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-checks ci-flow
+	$(MAKE) --no-print-directory fast-tree
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-checks ci-flow fast-ci
 	$(MAKE) --no-print-directory compact-ci-flow
 
 ci-checks:
@@ -305,13 +320,27 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early
 	$(MAKE) --no-print-directory -j1 layout-check
 
-# All three releases: the sign-off and the own checks all run, and any failing fails the target.
+# All four releases: the sign-off and the own checks all run, and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record
-# those of 1.1 and COMPACT_SIGNOFF_FLAGS=--record those of 2.0.
-signoff: route
+# those of 1.1, COMPACT_SIGNOFF_FLAGS=--record those of 2.0 and FAST_SIGNOFF_FLAGS=--record those of 3.0.
+# Releases 2.0 and 3.0 need nothing of release 1.0's layout, so they run beside releases 1.0 and 1.1
+# (SIGNOFF_JOBS streams), once the netlist and patched copies that they share are built.
+SIGNOFF_JOBS := 2
+
+signoff:
+	$(MAKE) --no-print-directory eco-synth fast-tree
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=recurse signoff-1.x compact-signoff-stream \
+		fast-signoff-stream
+
+signoff-1.x: route
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
-		$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; \
-		$(MAKE) --no-print-directory compact-signoff SIGNOFF_FLAGS="$(COMPACT_SIGNOFF_FLAGS)" || status=1; exit $$status
+		$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; exit $$status
+
+compact-signoff-stream:
+	$(MAKE) --no-print-directory compact-signoff SIGNOFF_FLAGS="$(COMPACT_SIGNOFF_FLAGS)"
+
+fast-signoff-stream:
+	$(MAKE) --no-print-directory fast-signoff SIGNOFF_FLAGS="$(FAST_SIGNOFF_FLAGS)"
 
 signoff-1.0: route
 	$(MAKE) --no-print-directory views
@@ -319,7 +348,7 @@ signoff-1.0: route
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact
+	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact build/fast
 
 # own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
 OWN := build/own

@@ -56,3 +56,22 @@ csi_engine_eco1,setup_slack_ns,0.022081
 csi_engine_eco1,synth_cells,43785
 csi_engine_eco1,timed_endpoints,29784
 csi_engine_eco1,wire_length_um,290399
+csi_engine_fast,bench_cycles,265290
+csi_engine_fast,bench_idle_end_ns,16455.8
+csi_engine_fast,bench_idle_start_ns,175.824
+csi_engine_fast,bench_partial_subband_hypothesis_cycles,16.6055
+csi_engine_fast,bench_search_end_ns,215912
+csi_engine_fast,bench_search_start_ns,506.715
+csi_engine_fast,bench_subband_hypothesis_cycles,16.1515
+csi_engine_fast,cell_area_um2,7664.01
+csi_engine_fast,core_area_um2,17449.3
+csi_engine_fast,die_area_um2,18632.5
+csi_engine_fast,excepted_endpoints,0
+csi_engine_fast,exceptions,2
+csi_engine_fast,hold_slack_ns,0.006617
+csi_engine_fast,period_ns,0.8138
+csi_engine_fast,power_mw,37.5297
+csi_engine_fast,setup_slack_ns,0.021148
+csi_engine_fast,synth_cells,45285
+csi_engine_fast,timed_endpoints,29784
+csi_engine_fast,wire_length_um,286409

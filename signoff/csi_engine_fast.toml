@@ -150,11 +150,12 @@ reason = "lock-up latches (DLLx1) where a scan chain passes from one clock domai
 mode = "func"
 # The specification assumes 1.5 mW at 1,105.92 MHz for each SRAM that the workload accesses, and all ten
 # are: a search reads the eight channel macros of both points and both A-block macros. A macro's power is
-# dynamic, so at 1,228.80 MHz that is 1.667 mW. Liberty's clock energy gives the least-used instance of each
-# macro 0.159 mW (fakeram7_256x32) and 0.351 mW (fakeram7_128x64) at this clock, release 1.0's figures of
-# run1 scaled by 40/36, so each instance gets the difference on top.
-macro_mw.fakeram7_256x32 = 1.508
-macro_mw.fakeram7_128x64 = 1.316
+# dynamic, so at 1,228.80 MHz that is 1.5 mW x 40/36 = 1.667 mW. Liberty's clock energy and leakage gave
+# the least-used instance of each macro 0.145 mW (fakeram7_256x32, point A's channel macros) and 0.337 mW
+# (fakeram7_128x64, the A factor) in the workload at 813.80 ps (run fast1), so each instance gets the
+# difference on top.
+macro_mw.fakeram7_256x32 = 1.522
+macro_mw.fakeram7_128x64 = 1.330
 sources.VDD = [
     ["M9", 10.76, 25.16], ["M9", 10.76, 31.16], ["M9", 10.76, 37.16], ["M9", 53.96, 25.16],
     ["M9", 53.96, 31.16], ["M9", 53.96, 37.16], ["M9", 97.16, 25.16], ["M9", 97.16, 31.16],
