@@ -29,7 +29,7 @@ FLOW_INPUTS := $(FLOW_CONFIG) $(FLOW_SETTINGS) $(addprefix flow/,floorplan.tcl p
 	place.tcl checks.tcl) $(FUNC_SDC) $(SHIFT_SDC)
 CTS_INPUTS := flow/cts.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(FUNC_SDC)
 ROUTE_INPUTS := flow/route.mk flow/layer_rc.tcl flow/vt_recovery.tcl
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	SDC_FILE=$(CURDIR)/$(FUNC_SDC) CLOCK_TREE_SDC=$(CURDIR)/$(FUNC_SDC) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -166,7 +166,7 @@ HANDOFF = $(VIEWS)/csi_engine.gds $(VIEWS)/csi_engine.v $(VIEWS)/csi_engine.spef
 mode_sdc = $(if $(filter func%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 
 views: route
-	$(MAKE) --no-print-directory $(VIEWS)/csi_engine.lef $(TIMING_VIEWS) $(HANDOFF)
+	$(MAKE) --no-print-directory -j1 $(VIEWS)/csi_engine.lef $(TIMING_VIEWS) $(HANDOFF)
 	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
 	$(MAKE) --no-print-directory $(VIEWS)/csi_engine_power.rst $(VIEWS)/csi_engine_scan_chains.txt
 

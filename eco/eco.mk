@@ -15,7 +15,7 @@ ECO_FLOW := $(CURDIR)/$(ECO)/flow
 ECO_RESULTS := $(ECO_FLOW)/results/asap7/csi_engine/base
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_VIEWS := $(ECO)/views
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(ECO_FLOW) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
 
 # the variables under which the release 1.0 targets build and check release 1.1
@@ -108,7 +108,7 @@ eco-layout: route
 
 # release 1.1 through the targets of release 1.0
 eco-views: eco-layout
-	$(MAKE) --no-print-directory $(ECO_OVERRIDES) $(ECO_VIEWS)/csi_engine.lef $(TIMING_VIEWS:$(VIEWS)/%=$(ECO_VIEWS)/%) \
+	$(MAKE) --no-print-directory -j1 $(ECO_OVERRIDES) $(ECO_VIEWS)/csi_engine.lef $(TIMING_VIEWS:$(VIEWS)/%=$(ECO_VIEWS)/%) \
 		$(HANDOFF:$(VIEWS)/%=$(ECO_VIEWS)/%)
 	$(MAKE) --no-print-directory $(ECO_OVERRIDES) -j 3 $(POWER_RUNS:%=$(ECO)/own/power/final/%.power)
 	$(MAKE) --no-print-directory $(ECO_OVERRIDES) $(ECO_VIEWS)/csi_engine_power.rst $(ECO_VIEWS)/csi_engine_scan_chains.txt

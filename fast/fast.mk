@@ -101,7 +101,9 @@ fast-signoff: fast-route
 
 # what CI runs of release 3.0: the bench with coverage and mutants and the unit benches, then the flow
 # through placement with its checks
-fast-ci: fast-ci-checks fast-ci-flow
+fast-ci:
+	$(MAKE) --no-print-directory -j1 fast-ci-checks
+	$(MAKE) --no-print-directory -j1 fast-ci-flow
 
 fast-ci-checks:
 	$(MAKE) --no-print-directory fast-bench
