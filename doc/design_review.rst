@@ -214,3 +214,81 @@ worked its outline, density, pins and grid through by hand.
      - claim dropped: each interface keeps its edge, the order follows placement, and the integration notes list the new positions
      - the layout check of pin sides on the compact layout; the abstract in ``views/compact``
      - covered: the layout check passes, 306 pins on their sides, clk at the middle of the south edge, keep-out empty; the abstract ``views/compact/csi_engine.lef`` is rebuilt and compared by the sign-off's rebuilt check (run compact2)
+
+Release 3.0
+===========
+
+The plan of the speed grade was read by a reviewer with the requirements,
+the whole plan, the released specification, RTL, locked testbench, settings
+and run records, who worked its budgets, schedule and power through by hand.
+
+.. list-table:: Findings on release 3.0 and their cover
+   :header-rows: 1
+   :widths: 4 30 8 30 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - F1
+     - with a stage more in each of SCL, CMU and RSQ, the B0 column step at rank 2 on both points grows from 15 to about 20 cycles, over the 16 that four interleaved subbands allow, and a program past 32 cycles reads the next subband's slot register and an overwritten Gram entry, so a rank-1 B hypothesis followed by a rank-2 one scores with the wrong rank
+     - serious
+     - SCL, CMU and RSQ keep their stage counts, closed by synthesis, Vt and placement; a stage only off the recursion; a third slot register past 32 cycles and a second register for a value read more than 16 cycles after it arrives
+     - top-level bench (mixed, restrict, workload) on the patched RTL; the triangular update's unit bench; the schedule table and the budget in ``doc/plan.rst``
+     - covered: no unit changed (run fast0 found no failing endpoint), so the program stays 28 cycles with two slot registers and the column step 15 cycles; the bench passes all eleven tests at 813.80 ps and the unit bench passes on the patched copy (run fast1)
+   * - F2
+     - the testbench bounds a pair's report at 512 x joint + 1,024 x A + 2,000 cycles, and at a drain of 750 cycles any pair with three or more A hypotheses fails with "report not received"
+     - serious
+     - drain within about 250 cycles; the testbench binds before the 16.5 goal
+     - top-level bench, every test; the drain in the specification and the closure record
+     - covered: the drain is release 1.1's, since no latency changed; every test passes and subband_hypothesis_cycles is 16.151 (run fast1)
+   * - F3
+     - 750 ps less the derate of the lost 90 ps gives about 664 ps of logic, and with the 40.7 ps of skew that the own check allows, release 2.0's worst path (806.4 ps of data, launched 47.1 ps after its capture) would miss by about 69 ps
+     - serious
+     - cut paths at about 625 ps of data and 615 ps between the clocks, unless the trial shows a tighter skew for gated branches
+     - the trial's table of endpoints by unit and stage; placed setup at SS within about 5% before the RTL freeze; sign-off timing
+     - covered: synthesized at 813.80 ps the same RTL has no failing endpoint at placement or global route (trial, run fast0); placed setup +7.6 ps and sign-off setup +21.1 ps at SS with clk skew 31.1 ps (run fast1), so no RTL change was needed
+   * - F4
+     - the grade's settings include release 1.0's 54% target and 0.01 tolerance, which the layout check holds, while the grade's netlist fills more
+     - serious
+     - the grade sets its own target from cell area, derived in ``doc/plan.rst``, and budgets region density as release 2.0 does
+     - the layout check against the grade's target; the region utilization in the closure record
+     - covered: target 56% in ``flow/config_fast.mk``, placed at 55.71% and the layout check passes on the placed and routed layout; the array's blockages hold the pin channels at 22 to 29% and the east region at 60% (run fast1)
+   * - F5
+     - the locked bench runs at 0.90422 ns unless given +period_ns, and the power scripts named the old period, so standard-cell power reads about 10% low and the IR drop about 5% low
+     - serious
+     - the grade's own design file with the new periods and +period_ns=0.81380; the power scripts take the period from the build
+     - power figures and the sign-off ir check on the fast layout, with the period they used in the record
+     - covered: every bench run of the grade has +period_ns=0.81380 and the power windows count 814 ps cycles; full load 14.16 mW of standard cells (release 1.1: 12.59); sign-off ir passes with 1.667 mW for each SRAM, VDD 1.98% and VSS 2.31% (run fast1)
+   * - F6
+     - the cell ceiling was to be raised to 112,000 against an estimate of 56,000
+     - minor
+     - the ceiling stays 100,000
+     - sign-off cell count
+     - covered: the locked ceiling is 100,000 (run fast1)
+   * - F7
+     - a new M9 pitch would move straps off the bumps, which sit at x = 10.76 + 43.2k um
+     - minor
+     - the IR fallback is the M5 to M8 pitch, or an M9 pitch dividing 43.2 um at the same offset
+     - sign-off ir check per rail with release 1.0's bump positions
+     - covered: release 1.0's grid and bump positions stand, and both rails pass at 1.98% and 2.31%, so no strap setting was needed (run fast1)
+   * - F8
+     - release 2.0's hand-off constraints miss at TT by 2.65 ps, because they name one reference register for all corners
+     - minor
+     - a reference register for each corner, as the grade's setting (``HANDOFF_SDC_CORNERS``), so that each corner's hand-off constraints are a file of their own; the earlier releases' constraints stay as built
+     - the own hand-off constraints check at SS, TT and FF on the fast layout
+     - covered: the grade's hand-off constraints, one file a mode and corner and written by OpenROAD's timer, give every port the project's slack with no gap at SS, TT and FF in both modes (run fast1); the first files, written by the router's timer, missed by 2.60 ps at SS (``runs/fast.rst``)
+   * - F9
+     - replication could add a stage on the reset or AXI4-Lite paths, whose latencies the locked bench fixes
+     - minor
+     - no stage on those paths
+     - top-level bench: reset_core, reset_axil, regs and framing
+     - covered: no stage was added anywhere, and the four tests pass at 813.80 ps (run fast1)
+   * - F10
+     - the scan port budget of 452 ps is no longer half a core period, and the column step is 15 cycles, not 16
+     - minor
+     - scan port budgets in func at 407 ps; the plan states 15
+     - sign-off timing of the scan ports in func
+     - covered: ``constraints/fast/func.sdc`` and the sign-off configuration give 407 ps, and the sign-off's port timing passes (run fast1); ``doc/plan.rst`` states 15 cycles

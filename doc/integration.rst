@@ -11,8 +11,8 @@ around it must provide and what it can expect at the block's pins. Ports,
 streams and registers are specified in ``doc/interface.rst``, and the
 floorplan and clocking in ``doc/plan.rst``. Figures come from the routed
 layout of run route5 (``runs/route5.rst``) unless a table names another run.
-The sections Release 1.1 and Release 2.0 give what differs in those releases;
-the rest holds for all three.
+The sections Release 1.1, Release 2.0 and Release 3.0 give what differs in
+those releases; the rest holds for all four.
 
 Release 1.1
 ===========
@@ -146,6 +146,75 @@ TT the hold slack of ``scan_in[9]`` differs by 2.65 ps (run release5, over the
 project's 2 ps limit): their port budgets count from one reference register
 at every corner, and at TT another register lies nearest the mean arrival.
 Time the block's ports at TT with that margin in mind; this stands open.
+
+Release 3.0
+===========
+
+Release 3.0 is the function of release 1.1 at the speed grade's clocks: clk
+at 1,228.80 MHz (813.80 ps) and axil_clk at 614.40 MHz (1,627.60 ps), still
+divided by two from clk in the chip's clock generator, with the same shared
+edges and the same 10 ps rule between the two clock pins. Its RTL is release
+1.1's with the ID register reading 0x43534903, so a chip's software tells the
+grades apart by the ID alone. For the chip, the ports, their names, widths
+and edges, the six-beat report, the resets and their latencies in cycles, the
+scan protocol at 200 MHz, the footprint (die, macro places, keep-out), the
+grid and the bump map of release 1.1 stand, and so does every latency and
+throughput figure in cycles. What differs is the functional clocks and the
+scan ports' functional budget, the pin positions within each edge, the
+power, and the block's share of the IR drop. ``make fast-views`` builds its
+hand-off set in ``build/fast/views``, and the abstract and timing views are
+committed in ``views/fast/``. Figures here come from run fast1
+(``runs/fast.rst``).
+
+.. table:: What changes for the chip in release 3.0, run fast1
+
+   ===============================  ==================================  ==================================
+   item                             release 1.1                         release 3.0
+   ===============================  ==================================  ==================================
+   clk, axil_clk                    904.22 ps, 1,808.44 ps              813.80 ps, 1,627.60 ps
+   constraints, func                ``constraints/func.sdc``            ``constraints/fast/func.sdc``,
+                                                                        scan ports at 407 ps
+   ID register                      0x43534902                          0x43534903
+   hand-off constraints             one file a mode                     one file a mode and corner
+                                                                        (``csi_engine_func_SS.sdc`` and
+                                                                        the rest), each with the register
+                                                                        nearest that corner's mean arrival
+   clock arrival the port budgets   clk 279.8, 203.1, 159.2 ps;         clk 279.2, 201.9, 157.8 ps;
+   count from (SS, TT, FF)          axil_clk 274.3, 199.5, 155.9 ps     axil_clk 297.8, 217.2, 170.2 ps
+   clk insertion at SS              272.2 to 308.9 ps, mean 295.1       277.7 to 308.9 ps, mean 295.8
+   scan chains                      426 to 427 flip-flops               426 to 427 flip-flops
+   standard-cell power, TT          12.59 / 5.31 / 1.40 mW              14.16 / 5.88 / 1.50 mW
+   (full, partial, idle)
+   SRAM power for IR drop           1.5 mW per accessed macro           1.667 mW per accessed macro
+   block's static drop, VDD / VSS   1.91% / 2.29%                       1.98% / 2.31%
+   chip's share, VDD / VSS          7.7 / 5.0 mV                        7.1 / 4.8 mV
+   hand-off set                     ``build/eco1/views``,               ``build/fast/views``,
+                                    ``views/release_1_1/``              ``views/fast/``
+   ===============================  ==================================  ==================================
+
+.. table:: Signal pins of release 3.0, um from the die's lower left corner
+
+   =====  =====  ==============================================  ===================
+   side   layer  ports                                           position (um)
+   =====  =====  ==============================================  ===================
+   west   M4     ``s_chan_*``                                    y 48.588 to 67.500
+   east   M4     ``m_rpt_*``                                     y 78.252 to 84.588
+   south  M5     ``clk``                                         x 82.956
+   south  M5     ``axil_clk``                                    x 88.620
+   south  M5     ``rst_n``                                       x 77.580
+   south  M5     ``axil_rst_n``                                  x 88.524
+   south  M5     ``s_axil_*``, ``irq``                           x 50.412 to 88.428
+   north  M5     ``scan_en``                                     x 94.092
+   north  M5     ``scan_in[15:0]``, ``scan_out[15:0]``           x 50.412 to 137.580
+   =====  =====  ==============================================  ===================
+
+Each interface keeps its edge and the pin order follows the placement, so
+the positions differ from release 1.1's. The two clock trees' mean
+insertions lie 19.3 ps apart at SS (release 1.1: 4.6 ps); the timing views
+carry each tree's insertion. Release 3.0's hand-off constraints are written
+for each corner with that corner alone loaded, so each names the register
+nearest the mean arrival at its own corner; a chip times each corner with
+its own file. The hand-off constraints of releases 1.0 to 2.0 stay as built.
 
 Hand-off set
 ============

@@ -8,21 +8,28 @@ engine is enabled, and sends one report for each pair on a second
 AXI4-Stream. Software configures it over AXI4-Lite. The numeric definitions
 are in ``doc/plan.rst``.
 
-Two releases share this interface. Release 1.1 adds each point's channel
-power to the report as a sixth beat, and has its own block identifier. All
-else is the same in both.
+Four releases share this interface. Release 1.1 adds each point's channel
+power to the report as a sixth beat, and has its own block identifier.
+Release 2.0 is release 1.1 in a smaller outline, with release 1.1's
+identifier. Release 3.0 is release 1.1 at the faster clock of the speed
+grade (1,228.80 MHz core, 614.40 MHz registers) with an identifier of its
+own. Every latency that this document gives in cycles, and every cycle
+figure of the search, is the same in releases 1.1 and 3.0, so in time they
+are shorter by 40/36 in release 3.0. All else is the same in all four.
 
 .. table:: Differences between the releases
 
-   ==================  ==========================  ==========================================
-   item                release 1.0                 release 1.1
-   ==================  ==========================  ==========================================
-   report length       five beats, TLAST on beat   six beats, TLAST on beat 5
+   ==================  ==========================  ==========================================  ======================
+   item                release 1.0                 releases 1.1 and 2.0                        release 3.0
+   ==================  ==========================  ==========================================  ======================
+   report length       five beats, TLAST on beat   six beats, TLAST on beat 5                  as release 1.1
                        4
-   beat 5              absent                      bits 63:32 point 0's channel power field,
+   beat 5              absent                      bits 63:32 point 0's channel power field,   as release 1.1
                                                    bits 31:0 point 1's
-   ID register         0x43534901                  0x43534902
-   ==================  ==========================  ==========================================
+   ID register         0x43534901                  0x43534902                                  0x43534903
+   clk, axil_clk       1,105.92 MHz, 552.96 MHz    1,105.92 MHz, 552.96 MHz                    1,228.80 MHz,
+                                                                                               614.40 MHz
+   ==================  ==========================  ==========================================  ======================
 
 Ports
 =====
@@ -182,8 +189,8 @@ ignored.
    ======  =============  ======  ==========  =================================================
    offset  name           access  reset       fields
    ======  =============  ======  ==========  =================================================
-   0x00    ID             RO      0x43534901  block identifier (0x43534902 in release
-                                              1.1)
+   0x00    ID             RO      0x43534901  block identifier (0x43534902 in releases
+                                              1.1 and 2.0, 0x43534903 in release 3.0)
    0x04    CTRL           RW      0x0         bit 0 ENABLE
    0x08    COMMIT         RW      0x0         write bit 0 = 1 to commit; reads bit 0
                                               CONFIG_VALID

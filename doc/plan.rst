@@ -826,3 +826,160 @@ The outline was frozen in the settings at run compact2, the first layout that
 routed: no overflow at global route, setup +21.2 ps at SS and hold +9.2 ps at
 FF on the extracted wires, and the drop within 3% on each rail
 (``runs/compact.rst``).
+
+Release 3.0
+===========
+
+Release 3.0 is the fast grade of release 1.1. It runs the core clock at
+1,228.80 MHz (40 x 30.72 MHz, 813.80 ps) and the register clock at half that,
+614.40 MHz (1,627.60 ps), in release 1.1's footprint: the same die, macro
+places, keep-out, strap plan and bump map, each interface on its edge. Its
+function is release 1.1's, bit-exact against the same model, and every other
+target is unchanged: uncertainty, derates, port budgets in picoseconds, hold
+at FF, scan shift at 200 MHz on sixteen balanced chains, full scan and
+gating, the SLVT share, the idle and partial-load ratios, static IR drop per
+rail, the layers, and the triangular update's column step. Releases 1.0 to
+2.0 stay as they were handed off.
+
+.. table:: Release 3.0 against release 1.1
+
+   ==============================  ==========================  ==========================
+   item                            release 1.1                 release 3.0
+   ==============================  ==========================  ==========================
+   clk, axil_clk                   904.22 ps, 1,808.44 ps      813.80 ps, 1,627.60 ps
+   scan port budgets in func       452 ps                      407 ps (half a core period)
+   ID register                     0x43534902                  0x43534903
+   die, macros, keep-out, bumps    release 1.0's               the same
+   starting utilization            54.03% (release 1.0's       55.71%
+                                   sizing)
+   SRAM power for IR drop          1.5 mW per accessed macro   1.667 mW (x 40/36)
+   constraints, func               ``constraints/func.sdc``    ``constraints/fast/func.sdc``
+   settings                        ``flow/config.mk``          ``flow/config_fast.mk``
+   sign-off configuration          ``csi_engine_eco1.toml``    ``csi_engine_fast.toml``
+   ==============================  ==========================  ==========================
+
+The sources are release 1.1's patched copy with ``fast/release_3_0.patch``
+applied on top, which ``make`` builds in ``build/fast/src``. The patch
+changes the ID, the testbench's ID constant and the registers' unit bench,
+and gives the grade its own design file, with the new periods and
+``+period_ns=0.81380`` on every testbench run, so that the activity for power
+and IR drop is taken at the new clock. No unit's logic changes (Timing
+budget, below). The shift mode's constraints are shared with the other
+releases; the functional ones differ only in the two periods and the scan
+ports' budgets. The power scripts and the own checks take the period from the
+build.
+
+Timing budget
+-------------
+
+At SS a register-to-register path of the core clock gets 813.80 ps less
+27 ps of uncertainty and the capture flip-flop's setup time (about 20 ps for
+SDFH), plus the clock-reconvergence credit of the tree's shared part (about
+11 ps), less the launch register's clock-to-output delay (about 80 ps) and
+the skew between launch and capture. With 40.7 ps of skew, the most that the
+own skew check allows, that leaves about 655 ps for the derated logic of a
+path, and about 645 ps between clk and axil_clk, whose paths carry 37 ps of
+uncertainty. At 904.22 ps the same sum gave about 745 ps.
+
+The trial (run fast0, ``runs/fast.rst``) synthesized release 1.1's RTL
+against the new periods and laid it out with release 1.1's settings. No
+endpoint failed at placement or at global routing, so no unit needed a
+pipeline stage, a wider adder or a replicated control. Synthesis at 813.80 ps
+shortens the paths that it had left at 800 ps of data at 904.22 ps (release
+2.0's worst, run compact2) by faster cells: SLVT rises from 19.1% to 27.3% of
+the synthesized cells, and the leakage recovery after routing returns about
+half of them. The near-critical endpoints, those within 5% of the period,
+are grouped below.
+
+.. table:: Setup endpoints within 40.7 ps of slack at SS, trial (run fast0)
+
+   ================  ===========================  =================  =================
+   unit              limiting stage at placement  placed, ideal      global route,
+                                                  clocks             propagated clocks
+   ================  ===========================  =================  =================
+   u_tri_update      multiplier, logic depth      200, worst +9.1    165, worst +17.0
+   u_gram            multiplier                   113, worst +15.7   138, worst +12.5
+   u_beam_proj       multiplier, carry chain      75, worst +14.1    83, worst +17.9
+   u_chan_store      multiplier (power sums)      24, worst +5.8     20, worst +15.0
+   u_sequencer       logic depth                  4, worst +31.8     3, worst +39.5
+   u_scorer          carry chain, multiplier      3, worst +27.2     2, worst +27.5
+   u_report_tx       clock-gate enable            none               1, worst +32.3
+   inferred gate     clock-gate enable            none               1, worst +27.8
+   all                                            419, none failing  413, none failing
+   ================  ===========================  =================  =================
+
+At global routing every one of them is launched later than it is captured,
+by 33 to 79 ps. Launch and capture registers hang on different gated
+branches, each behind a wrapper's gate and one that synthesis inferred, whose
+insertion delays the tree builder balances to its 30 ps target, and the
+derates add about 5% of the branches' unshared delay on each side. The skew
+of clk at SS is 31.1 ps in the grade's layout (run fast1), inside the 40.7 ps
+of the own check, and the paths close with that skew, so the gated branches
+need no balance of their own. The stages of each unit are unchanged: a complex
+multiply-accumulate of the lanes keeps two stages, the Gram products and
+sums, the log2 and the scorer's sums keep theirs.
+
+Triangular update and throughput
+--------------------------------
+
+The triangular update keeps its program. SCL, CMU and RSQ keep 2, 3 and 5
+stages, the column step of B0 from its Gram entries to y_B0 takes 15 cycles
+(of at most 16), the program is 28 cycles long with the slot in two
+registers (to cycle 15 and from cycle 16), and each Gram entry is read within
+16 cycles of its arrival. The schedule table at the top of
+``csi_tri_update.sv`` holds for this release unchanged. The drain after each
+phase, and so the throughput in cycles, are release 1.1's:
+``subband_hypothesis_cycles`` is 16.151 in the testbench's workload at
+813.80 ps, against the goal of 16.5, and every report comes well inside the
+testbench's bound of 512 cycles per joint hypothesis, 1,024 per A hypothesis
+and 2,000 more. In time, a subband-hypothesis takes 13.14 ns instead of
+14.60 ns.
+
+Floorplan and placement
+-----------------------
+
+The grade's settings are ``flow/config_fast.mk``, which includes release
+1.0's ``flow/config.mk`` and sets only the constraints, the utilization
+target and the array's blockages. The outline, the macro places, the pin
+channels, the keep-out, the grid and the pin sides are release 1.0's. The
+cell area after the scan swap, with taps, is 7,086.8 um² (release 1.1:
+6,951.3 um²), since the cells sized for the faster clock are larger, and the
+free area of the core, less the macros, their halos and the keep-out, is
+12,719.8 um², so placement starts at 55.71%. The grade's target is 56%, with
+release 1.0's tolerance of one point, which the layout check holds; release
+1.0's 54% belongs to the sizing that froze the outline.
+
+.. table:: Regions of the core, release 3.0 (run fast1, placed)
+
+   ==============================  ==========  ===========  ==============
+   region                          rows (um²)  cells (um²)  utilization
+   ==============================  ==========  ===========  ==============
+   four pin-channel segments       195 each    43 to 56     22.2 to 28.8%
+   band between the macro rows     1,080.1     486.6        45.0%
+   array, all                      1,861.4     680.4        36.6%
+   east of the array               10,848.0    6,550.3      60.4%
+   core                            12,709.4    7,230.7      56.9%
+   ==============================  ==========  ===========  ==============
+
+Density is budgeted by region as in release 2.0. Without blockages the
+trial's placement filled the pin-channel segments to 36 to 57% and the band
+to 59%, against the 28% that their read registers need. The grade takes
+release 2.0's partial blockages over the segments (at most 40% of their
+rows) and the band (at most 75%), so that the logic goes east, where the
+region then runs at 60% of its rows. Release 1.0's placement density of 0.62
+and no padding stand, since the trial's global route had no overflow and its
+fullest gcell was at 90% of capacity.
+
+Power grid and IR drop
+----------------------
+
+The grid and the bump map are release 1.0's. A macro's power is dynamic, so
+at 1,228.80 MHz the specification's 1.5 mW for each accessed SRAM becomes
+1.667 mW. The sign-off configuration adds to each instance what its Liberty
+figures fall short of that (1.522 mW on each channel macro and 1.330 mW on
+each A-block macro, from the least-used instances' 0.145 and 0.337 mW), and
+the testbench's workload runs at 813.80 ps for the activity. The drop of the
+first routed layout decided the strap plan: 1.98% on VDD and 2.31% on VSS
+(run fast1, release 1.1: 1.91% and 2.29%), within 3% on each rail, so the
+M5 to M8 strap pitch and the M9 pitch keep release 1.0's values and the
+grade has no grid setting of its own.

@@ -457,6 +457,55 @@ their count is odd. It passes on the compact layout and on both earlier
 releases, and failed on a copy of the compact database with one inverter
 added before the test enable of ``clockgate$_249``.
 
+Release 3.0
+===========
+
+The same nine checks run on the grade's layout at its period with ``make
+fast-own-checks``, which points the release 1.0 targets at the grade's
+patched copy, its netlist, the grade's flow results, ``views/fast`` and
+``constraints/fast/func.sdc``. The skew check takes the period from those
+constraints, so it holds clk to 40.7 ps, and the power windows count cycles
+of the testbench's 814 ps clock (``+period_ns=0.81380``). The hand-off
+constraints of the grade are one file a mode and corner, and the check
+compares each corner with its own file at SS, TT and FF. ``make
+fast-layout-check`` runs the layout check on the routed database against
+release 1.0's outline and the grade's utilization target (56 +- 1%), and
+``make ci`` runs it on the placed database.
+
+.. table:: Figures of release 3.0, run fast1
+
+   ======================  ==============================================  =================================
+   figure                  value                                           run
+   ======================  ==============================================  =================================
+   SLVT share              14.1% of the layout's cells, 27.3% of its       fast1
+                           synthesized netlist
+   clock-gated flip-flops  98.2% (6,699 of 6,820), both netlists           fast1
+   full-load power         14.16 mW standard cells, macros 8.59 mW         fast1, typical, 814 ps clock
+   partial-load power      5.88 mW, 41.5% of full load                     fast1, typical
+   idle power              1.50 mW, 10.6% of full load                     fast1, typical
+   clk insertion, slow     277.7 to 308.9 ps, mean 295.8, skew 31.1        fast1, limit 40.7 ps
+   clk insertion, typical  198.8 to 222.9 ps, mean 212.1, skew 24.0        fast1
+   clk insertion, fast     152.5 to 174.7 ps, mean 164.3, skew 22.1        fast1
+   clock means apart       19.3 ps slow, 16.6 ps typical, 14.0 ps fast     fast1
+   scan shift              16 chains of 426 to 427 flip-flops pass         fast1
+   reset from X            no control output X after edge 2                both netlists of fast1
+   timing views            0.82, 0.54 and 0.42 ps at SS, TT and FF,        fast1, 568 port checks each
+                           in both modes
+   hand-off constraints    0.00 ps at SS, TT and FF, in both modes,        fast1, 568 port checks each
+                           each corner against its own file
+   keep-out                square open on M1 to M4 and the implants        ``views/fast``
+   layout check            outline, utilization 55.71%, ratio 1.4769,      fast1, placed and routed
+                           keep-out, macros, 306 pins on their sides,
+                           16 chains, scan enables, signals on M2 to M7
+   ======================  ==============================================  =================================
+
+The hand-off constraints check failed on the grade's first hand-off files, by
+2.60 ps at SS (``runs/fast.rst``, Fast1), when the router's timer wrote them:
+it broke a tie between two registers at the mean arrival the other way than
+OpenSTA does. The grade's files are now written by OpenROAD's timer, and the
+check passes with no gap. The earlier releases' hand-off constraints are
+written as before.
+
 Not covered
 ===========
 

@@ -24,6 +24,9 @@ Runs
    check1    commit 42f9ef9  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
    release4  commit 932c48b  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
    release5  commit 1acbae5  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
+   fast0     commit 87cbee0  global route   +12.5     0         n/a        0         n/a  17,449      n/a
+   fast1     commit 87cbee0  sign-off PASS  +21.1     0         +6.6       0         0    17,449      53,021
+   check2    commit 87cbee0  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -52,7 +55,12 @@ Check1 rebuilt releases 1.0 and 1.1 with the flow scripts of release 2.0 and
 gave both routed DEFs byte for byte. Release4, also in ``compact.rst``, rebuilt
 and signed off all three releases from a fresh clone in one ``make signoff``
 at the release bars in 84 minutes; its row gives release 2.0, and releases 1.0
-and 1.1 came out as in release3.
+and 1.1 came out as in release3. ``fast.rst`` is release 3.0, the
+1,228.80 MHz grade in release 1.1's footprint: fast0 was the trial of
+release 1.1's RTL at the new periods with release 1.1's settings, through
+global route, and fast1 the grade's first layout, routed and signed off.
+Check2 rebuilt releases 1.0, 1.1 and 2.0 with the grade's flow scripts and
+gave all three routed DEFs byte for byte.
 
 RTL freeze
 ==========
@@ -61,3 +69,8 @@ The RTL was frozen with route3, as it stands in commit 5b0843c. The frozen
 outline is die 165.888 x 112.320 um and core 161.568 x 108.000 um (die area
 18,632.5 um2), with a starting utilization of 54.03%. Later RTL changes name
 their reason from a report, a review or a failing test.
+
+Release 3.0's RTL, release 1.1's sources with ``fast/release_3_0.patch``, is
+frozen as it stands in commit 87cbee0: the trial (fast0) found no endpoint
+that needed a change at 813.80 ps, so the patch changes only the ID and the
+grade's design file.
