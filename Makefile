@@ -323,9 +323,10 @@ ci-flow:
 # All four releases: the sign-off and the own checks all run, and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record
 # those of 1.1, COMPACT_SIGNOFF_FLAGS=--record those of 2.0 and FAST_SIGNOFF_FLAGS=--record those of 3.0.
-# Releases 2.0 and 3.0 need nothing of release 1.0's layout, so they run beside releases 1.0 and 1.1
-# (SIGNOFF_JOBS streams), once the netlist and patched copies that they share are built.
-SIGNOFF_JOBS := 2
+# Releases 2.0 and 3.0 need nothing of release 1.0's layout, so they run beside releases 1.0 and 1.1,
+# once the netlist and patched copies that they share are built. Each stream holds a job slot from start
+# to end, so with fewer slots than streams the chain of releases 1.0 and 1.1, the longest, waits for one.
+SIGNOFF_JOBS := 3
 
 signoff:
 	$(MAKE) --no-print-directory eco-synth fast-tree
