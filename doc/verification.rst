@@ -524,8 +524,13 @@ Not covered
   differs by 2.65 ps in both modes. The hand-off constraints name one
   reference register for all corners, and at TT the register nearest the
   mean arrival of release 2.0's tree is another one. This miss stands open;
-  the hand-off constraints of release 2.0 are as its sign-off ran them. The keep-out check reads the abstract, not a monitor placed in
-  the square.
+  the hand-off constraints of release 2.0 are as its sign-off ran them.
+  Release 3.0's own checks compare SS, TT and FF, each corner against its
+  own file. The comparison is made with the project's constraints in
+  OpenSTA, the timer that wrote release 3.0's files, so it cannot show how
+  another timer breaks a tie between registers at the mean arrival.
+* The keep-out check reads the abstract, not a monitor placed in the
+  square.
 * The unit activity checks count reciprocal square roots, entry clocks and
   operand loads in each slot, not the cycle of each within the slot.
 * The reset check applies both resets together from X. Each reset alone, in

@@ -27,6 +27,8 @@ Runs
    fast0     commit 87cbee0  global route   +12.5     0         n/a        0         n/a  17,449      n/a
    fast1     commit 87cbee0  sign-off PASS  +21.1     0         +6.6       0         0    17,449      53,021
    check2    commit 87cbee0  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release6  commit 84d0f18  release PASS   +21.1     0         +6.6       0         0    17,449      53,021
+   release7  commit f331bd5  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -60,7 +62,11 @@ and 1.1 came out as in release3. ``fast.rst`` is release 3.0, the
 release 1.1's RTL at the new periods with release 1.1's settings, through
 global route, and fast1 the grade's first layout, routed and signed off.
 Check2 rebuilt releases 1.0, 1.1 and 2.0 with the grade's flow scripts and
-gave all three routed DEFs byte for byte.
+gave all three routed DEFs byte for byte. Release6 rebuilt and signed off
+releases 2.0 and 3.0 from a fresh clone at the release bars (its row gives
+release 3.0, and release 2.0 came out as in release5), and release7 releases
+1.0 and 1.1 from a second one (its row gives release 1.1, and release 1.0
+came out as in release3), both in ``fast.rst``.
 
 RTL freeze
 ==========

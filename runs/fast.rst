@@ -252,3 +252,44 @@ routed layouts of releases 1.0, 1.1 and 2.0 into an empty build folder
 three ``6_final.def`` equal those of run release5 byte for byte (``cmp``).
 The later changes to the hand-off writer act only where ``HANDOFF_SDC_TIMER``
 asks, which the grade alone sets.
+
+Release6 and release7: the four releases from fresh clones
+==========================================================
+
+``make signoff`` from a fresh clone of commit 84d0f18 beside the lock, with an
+empty build folder, ``THREADS=8`` and ``SIGNOFF_FLAGS``,
+``ECO_SIGNOFF_FLAGS``, ``COMPACT_SIGNOFF_FLAGS`` and ``FAST_SIGNOFF_FLAGS``
+all ``--release`` (run release6), ran its streams two at a time. The streams
+of releases 2.0 and 3.0 took both slots, and the chain of releases 1.0 and
+1.1 waited for one of them, so the chain alone was started at 21:30 in a
+second fresh clone (commit f331bd5, which differs from 84d0f18 only in the
+number of slots, ``make signoff-1.x`` with the same settings, run release7),
+and release6 was stopped once its two streams had passed, when it began the
+chain again. Commit f331bd5 starts the three streams at once. Release6 ran
+beside CI and release7 for most of its time, at a lower priority from 21:32.
+
+.. table:: Release6 and release7
+
+   ===========  ==========  =====================================================  =========
+   release      run         result                                                 ended
+   ===========  ==========  =====================================================  =========
+   2.0          release6    SIGNOFF PASS csi_engine_compact: 30 passed; not        22:35,
+                            applicable: frozen, antenna, levels, faults; own       1 h 42 min
+                            checks and layout check passed
+   3.0          release6    SIGNOFF PASS csi_engine_fast: 30 passed; not           22:43,
+                            applicable: frozen, antenna, levels, faults; own       1 h 49 min
+                            checks and layout check passed
+   1.0          release7    SIGNOFF PASS csi_engine: 30 passed; not applicable:    22:36,
+                            frozen, antenna, levels, faults; own checks passed     1 h 6 min
+   1.1          release7    SIGNOFF PASS csi_engine_eco1: 31 passed; not           23:33,
+                            applicable: antenna, levels, faults; own checks and    2 h 3 min
+                            layout check passed                                    with 1.0
+   ===========  ==========  =====================================================  =========
+
+The routed DEFs of releases 1.0 and 2.0 equal those of run release5, and
+release 3.0's equals fast1's, byte for byte (``cmp``), and every committed
+abstract and timing view was rebuilt byte for byte (the sign-off's rebuilt
+check). Release 1.1's ECO layout equals release5's too. The two clones
+together took from 20:53 to 23:33 on this machine (2 h 40 min), release7
+alone 122 min for the chain of releases 1.0 and 1.1, with CI run beside them
+once; the three streams of commit f331bd5 would run the same work at once.
