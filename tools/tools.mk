@@ -1,6 +1,7 @@
-# synthesis: OUT, SDC, RTL files
+# synthesis: OUT, SDC, RTL files; SYNTH_PROFILE=recovery gives release 3.1's settings
 SYNTHESIS_VERSION := $(shell gatesyn --version)
-synthesize = gatesyn tools/synth.tcl $(1) $(THREADS) $(2) $(3)
+SYNTH_PROFILE :=
+synthesize = $(if $(SYNTH_PROFILE),SYNTH_PROFILE=$(SYNTH_PROFILE) )gatesyn tools/synth.tcl $(1) $(THREADS) $(2) $(3)
 
 # place and route, through the ORFS flow
 OPENROAD_EXE := $(shell command -v laypnr)
