@@ -61,7 +61,7 @@ all: synth
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
+	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION)$(if $(SYNTH_PROFILE), $(SYNTH_PROFILE)))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 || \
@@ -299,11 +299,11 @@ unit:
 # The checks that need no layout run beside the flow of release 1.0 and the checks and flow of release
 # 3.0, each stream in order and with its output kept together; the patched copies come first, since
 # two streams read them. The flow of release 2.0 then needs the netlist of release 1.0 and the patched
-# copy of release 1.1.
+# copy of release 1.1, and runs beside the bench and flow of release 3.1.
 ci:
 	$(MAKE) --no-print-directory fast-tree
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-checks ci-flow fast-ci
-	$(MAKE) --no-print-directory compact-ci-flow
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse compact-ci-flow fast-lp-ci
 
 ci-checks:
 	$(MAKE) --no-print-directory -j1 bench
@@ -382,7 +382,7 @@ own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
 .PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc own-handoff-sdc-tt own-keepout
 
 # all of them by default; OWN_CHECK_LIST=NAME runs one (handoff-sdc-tt too), in any release's own-checks target
-OWN_CHECK_LIST := slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout
+OWN_CHECK_LIST := slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout $(if $(PORT_REFERENCE),port-arrival)
 
 own-checks:
 	@failed=""; \
@@ -468,6 +468,60 @@ KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE = //p' flow/config.mk $(F
 own-keepout:
 	$(call own_run,tclsh scripts/keepout_check.tcl $(COMMITTED_VIEWS)/csi_engine.lef '$(FROZEN_CORE)' $(KEEPOUT_SIZE),$(OWN)/keepout.log)
 
+# Release 3.1 keeps release 3.0's block pins, and the mean clock arrival at its port registers (the
+# flip-flops on the paths of the functional ports) within PORT_LIMIT_PS of release 3.0's at each corner.
+# PORT_REFERENCE names release 3.0's table, and the releases before 3.1 leave it empty.
+PORT_REFERENCE :=
+PORT_LIMIT_PS := 5.0
+PORT_CORNERS := SS TT FF
+PORT_DEF = $(FINAL_DEF)
+PORT_WORK = $(OWN)/port_arrival
+RELEASE_3_0_PORTS := fast_lp/release_3_0_ports.txt
+
+.PHONY: own-port-arrival port-tables port-arrival-reference port-arrival-selftest
+
+define port_corner
+	$(call own_run,OWN_DESIGN=$(PORT_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_CORNER=$(1) OWN_WORK=$(PORT_WORK) $(OWN_TCL) scripts/port_arrival.tcl,$(PORT_WORK)/port_arrival_$(1).log)
+
+endef
+
+# the block pins and the arrival at each corner, a session each, in one table
+port-tables: $(OWN_SEQUENTIAL_LIBS)
+	@test -f $(PORT_DEF) || { echo "FAIL port_arrival: $(PORT_DEF) does not exist"; exit 1; }
+	rm -rf $(PORT_WORK)
+	$(foreach corner,$(PORT_CORNERS),$(call port_corner,$(corner)))
+	LC_ALL=C sort -u $(PORT_CORNERS:%=$(PORT_WORK)/port_arrival_%.txt) > $(PORT_WORK)/ports.txt
+
+own-port-arrival:
+	@test -n "$(PORT_REFERENCE)" || { echo "FAIL port_arrival: PORT_REFERENCE names no reference table"; exit 1; }
+	$(MAKE) --no-print-directory port-tables
+	$(call own_run,python3 scripts/port_compare.py $(PORT_REFERENCE) $(PORT_WORK)/ports.txt $(PORT_LIMIT_PS) '$(PORT_CORNERS)',$(PORT_WORK)/compare.log)
+
+# release 3.0's table, from its routed layout, which make rebuilds byte for byte
+port-arrival-reference: fast-route
+	$(fast) port-tables
+	mkdir -p $(dir $(RELEASE_3_0_PORTS))
+	{ echo "# release 3.0's block pins and port-register clock arrival in ps, written by make port-arrival-reference with scripts/port_arrival.tcl"; \
+		cat $(FAST)/own/port_arrival/ports.txt; } > $(RELEASE_3_0_PORTS)
+
+# The check on release 3.0's routed layout with one pin moved by a track must fail on that pin and on nothing
+# else. It runs at one corner to stay short, since the pins do not depend on the corner, and it takes the
+# layout as built, because fast-route runs the flow again whenever a shared flow script changes.
+PORT_SELFTEST_PIN := irq
+PORT_SELFTEST = $(FAST)/own/port_selftest
+
+port-arrival-selftest:
+	@test -f $(FAST_RESULTS)/6_final.def || { echo "FAIL port_arrival_selftest: release 3.0 has no routed layout"; exit 1; }
+	mkdir -p $(PORT_SELFTEST)
+	python3 scripts/move_pin.py $(FAST_RESULTS)/6_final.def $(PORT_SELFTEST_PIN) > $(PORT_SELFTEST)/moved.def
+	$(fast) port-tables PORT_DEF=$(PORT_SELFTEST)/moved.def PORT_WORK=$(PORT_SELFTEST)/tables PORT_CORNERS=TT
+	python3 scripts/port_compare.py $(RELEASE_3_0_PORTS) $(PORT_SELFTEST)/tables/ports.txt $(PORT_LIMIT_PS) TT \
+		> $(PORT_SELFTEST)/compare.log || status=$$?; cat $(PORT_SELFTEST)/compare.log; \
+	if [ "$${status:-0}" = 1 ] && [ "$$(grep '^FAIL' $(PORT_SELFTEST)/compare.log | cut -d ' ' -f 1-3)" = \
+		"$$(printf 'FAIL pin $(PORT_SELFTEST_PIN)\nFAIL port_arrival')" ]; then \
+		echo "PASS port_arrival_selftest: the check fails on $(PORT_SELFTEST_PIN) moved by one track, and on nothing else"; \
+	else echo "FAIL port_arrival_selftest: the check did not fail on $(PORT_SELFTEST_PIN) alone"; exit 1; fi
+
 own-scan: $(NETLIST_MODELS)
 	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_CHAIN_ORDER=$(SCAN_ORDER) OWN_CHAIN_TABLE=$(OWN)/scan/chains.hex \
 		$(OWN_TCL) scripts/scan_chains.tcl,$(OWN)/scan/chains.log)
@@ -527,3 +581,6 @@ include compact/compact.mk
 
 # release 3.0
 include fast/fast.mk
+
+# release 3.1
+include fast_lp/fast_lp.mk

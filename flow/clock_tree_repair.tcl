@@ -66,18 +66,23 @@ proc crossing_gap {crossing corner} {
     expr {[mean_arrival [dict get $crossing clk] clk $corner] - [mean_arrival [dict get $crossing axil_clk] axil_clk $corner]}
 }
 set gap_before [crossing_gap $crossing slow]
-set delay_master [lindex $::env(CTS_BUF_LIST) 0]
+
+# a buffer of the tree's own kind between a clock port and its tree, named by its purpose
+proc root_buffer {clock purpose} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $clock]
+    set box [$port getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]]
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -net [get_nets [[$port getNet] getName]] \
+        -buffer_name ${clock}_$purpose -net_name ${clock}_$purpose -location $location
+}
+
 set stage_delay 0.0
 set delay_buffers 0
 set gap $gap_before
 while {abs($gap) > max(8.0, $stage_delay / 2.0) && $delay_buffers < 32} {
-    set early_clock [expr {$gap > 0 ? "axil_clk" : "clk"}]
-    set port [$block findBTerm $early_clock]
-    set box [$port getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]]
-    set buffer [insert_buffer -buffer_cell $delay_master -net [get_nets [[$port getNet] getName]] \
-        -buffer_name ${early_clock}_balance -net_name ${early_clock}_balance -location $location]
+    set buffer [root_buffer [expr {$gap > 0 ? "axil_clk" : "clk"}] balance]
     [$block findInst [get_full_name $buffer]] setDoNotTouch 1
     incr delay_buffers
     estimate_parasitics -placement
@@ -90,8 +95,110 @@ set line [format "Clock tree: clk %d and axil_clk %d registers cross; clk later 
     [crossing_gap $crossing fast]]
 puts $line
 
+# registers of a clock on a timing path from a functional input or to a functional output
+proc port_registers {clock} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        if {[regexp {^(clk|axil_clk|scan_in|scan_out|scan_en|test_mode)} [get_full_name $port]]} continue
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        dict set clock_pins [get_full_name [$pin instance]] $pin
+    }
+    set pins [dict create]
+    foreach {side ports point} [list -from $inputs endpoint -to $outputs startpoint] {
+        foreach path_end [find_timing_paths $side $ports -path_delay min_max -unconstrained \
+                              -group_path_count 1000000 -endpoint_path_count 1] {
+            set pin [get_property $path_end $point]
+            if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+            set inst [get_full_name [$pin instance]]
+            if {[dict exists $clock_pins $inst]} {
+                dict set pins $inst [dict get $clock_pins $inst]
+            }
+        }
+    }
+    return $pins
+}
+
+# With CLOCK_LATENCY_TARGETS (clock, then mean arrival in ps at the slow and at the fast corner), a clock
+# whose port registers see an earlier mean arrival gets buffers at its root, so that a chip built around an
+# earlier release keeps its balance.
+proc latency_error {registers clock slow_target fast_target} {
+    expr {abs([mean_arrival $registers $clock slow] - $slow_target) + abs([mean_arrival $registers $clock fast] - $fast_target)}
+}
+
+if {[info exists ::env(CLOCK_LATENCY_TARGETS)] && $::env(CLOCK_LATENCY_TARGETS) ne ""} {
+    set sizes {}
+    foreach size {2 3 4 5 6f 8 10 12} {
+        foreach vt {SL L R} {
+            lappend sizes BUFx${size}_ASAP7_75t_$vt
+        }
+    }
+    foreach {clock slow_target fast_target} $::env(CLOCK_LATENCY_TARGETS) {
+        set registers [port_registers $clock]
+        if {[dict size $registers] == 0} {
+            utl::error FLW 956 "No port register of $clock."
+        }
+        set before [mean_arrival $registers $clock slow]
+        set arrival $before
+        set buffers {}
+        while {$slow_target - $arrival > 1.0 && [llength $buffers] < 16} {
+            lappend buffers [root_buffer $clock latency]
+            estimate_parasitics -placement
+            set arrival [mean_arrival $registers $clock slow]
+        }
+
+        # each buffer at the root, those of the balance above included, in turn takes the size and threshold
+        # voltage that brings the means nearest the targets at both corners
+        if {[llength $buffers] > 0} {
+            foreach inst [$block getInsts] {
+                if {[string match ${clock}_balance* [$inst getName]]} {
+                    lappend buffers [get_cells [$inst getName]]
+                }
+            }
+        }
+        foreach buffer $buffers {
+            [$block findInst [get_full_name $buffer]] setDoNotTouch 0
+        }
+        set error [latency_error $registers $clock $slow_target $fast_target]
+        foreach pass {1 2} {
+            foreach buffer $buffers {
+                set best_master [get_property $buffer ref_name]
+                foreach size $sizes {
+                    replace_cell $buffer [lindex [get_lib_cells */$size] 0]
+                    estimate_parasitics -placement
+                    set trial [latency_error $registers $clock $slow_target $fast_target]
+                    if {$trial < $error} {
+                        set best_master $size
+                        set error $trial
+                    }
+                }
+                replace_cell $buffer [lindex [get_lib_cells */$best_master] 0]
+                estimate_parasitics -placement
+            }
+        }
+        foreach buffer $buffers {
+            [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        }
+        set added [llength [lsearch -all -glob [lmap buffer $buffers { get_full_name $buffer }] ${clock}_latency*]]
+        set latency_line [format "Clock latency: %s at %d port registers %.1f ps at the slow corner, targets %.1f and %.1f, %.1f and %.1f ps at the slow and fast corners after %d buffers at the root" \
+            $clock [dict size $registers] $before $slow_target $fast_target [mean_arrival $registers $clock slow] \
+            [mean_arrival $registers $clock fast] $added]
+        puts $latency_line
+        append line "\n$latency_line"
+    }
+}
+
 # Each SRAM clock pin hangs on the register tree behind its wrapper's gate, so it must arrive within the
-# span of the register clock pins.
+# span of the register clock pins, widened by CLOCK_SRAM_MARGIN ps where that is set.
+set sram_margin [expr {[info exists ::env(CLOCK_SRAM_MARGIN)] && $::env(CLOCK_SRAM_MARGIN) ne "" ? $::env(CLOCK_SRAM_MARGIN) : 0.0}]
 set span {}
 foreach corner {slow fast} {
     set latest -1e9
@@ -111,7 +218,7 @@ foreach inst [$block getInsts] {
         lassign [dict get $span $corner] earliest latest
         lassign [clock_arrival [get_pins [$inst getName]/clk] clk $corner] early late
         lappend sram_lines [format "%-28s %-4s %7.1f %7.1f   registers %7.1f %7.1f" [$inst getName] $corner $early $late $earliest $latest]
-        if {$early < $earliest || $late > $latest} {
+        if {$early < $earliest - $sram_margin || $late > $latest + $sram_margin} {
             utl::error FLW 955 "The clock of SRAM [$inst getName] arrives at $early to $late ps at the $corner corner, outside the registers' $earliest to $latest ps."
         }
     }

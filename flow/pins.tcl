@@ -85,3 +85,22 @@ set width [$m5 getWidth]
 set length [expr {max(4 * $width, int(ceil(double([$m5 getArea]) / $width)))}]
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) -pin_size [list [expr {double($width) / $dbu}] [expr {double($length) / $dbu}]] \
     -location [list [expr {double($clock_x) / $dbu}] [expr {double([$die yMin] + $length / 2) / $dbu}]] -force_to_die_boundary
+
+# PIN_REFERENCE names a table of an earlier release's pins, and every signal pin is placed where that
+# release has it, so that a chip built around it can take this layout.
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+    set file [open $::env(PIN_REFERENCE)]
+    set count 0
+    foreach line [split [read $file] "\n"] {
+        if {[lindex $line 0] ne "pin" || [lindex $line 1] in {VDD VSS}} continue
+        if {[llength $line] != 8} {
+            utl::error FLW 933 "Pin [lindex $line 1] has other than one shape in $::env(PIN_REFERENCE)."
+        }
+        lassign $line - name - layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr count
+    }
+    close $file
+    puts "Pins: $count placed as in [file tail $::env(PIN_REFERENCE)]"
+}

@@ -151,11 +151,102 @@ foreach flop $flops {
     dict lappend domains [lindex $flop 3] $flop
 }
 set domain_order [lsort -integer -decreasing -index 1 [lmap {name members} $domains { list $name [llength $members] }]]
+
+# gate that drives a flip-flop's clock, or the domain's own name for an ungated one
+proc branch_of {inst domain} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return $domain
+}
+
+proc root_of {groupvar i} {
+    upvar $groupvar group
+    while {[lindex $group $i] != $i} {
+        set i [lindex $group $i]
+    }
+    return $i
+}
+
+# groups of one branch whose members are linked by steps within the cap
+proc clusters_within {members cap} {
+    set count [llength $members]
+    set group {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend group $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $members $i] - xi yi
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $members $j] - xj yj
+            if {abs($xi - $xj) + abs($yi - $yj) <= $cap} {
+                lset group [root_of group $i] [root_of group $j]
+            }
+        }
+    }
+    set clusters [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        dict lappend clusters [root_of group $i] [lindex $members $i]
+    }
+    dict values $clusters
+}
+
+# nearest neighbour first, from the member nearest the given point
+proc tour {members x y} {
+    set order {}
+    while {[llength $members] > 0} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach member $members {
+            lassign $member - mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set next [lindex $members $best]
+        set members [lreplace $members $best $best]
+        lappend order $next
+        lassign $next - x y
+    }
+    return $order
+}
+
+# SCAN_ORDER=branches keeps the flip-flops of each clock gate together where they lie within
+# SCAN_NEIGHBOUR_CAP (in um) of each other, so that neighbours in a chain share a branch of the tree and
+# their shift paths need no hold buffers. The groups follow the columns below by their centres.
+set by_branch [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "branches"}]
+if {$by_branch} {
+    set cap [expr {round($::env(SCAN_NEIGHBOUR_CAP) * [$block getDbUnitsPerMicron])}]
+    set branch_groups 0
+}
 set order {}
 foreach entry $domain_order {
     set members [lsort -integer -index 1 [dict get $domains [lindex $entry 0]]]
     set columns [expr {max(2, 2 * int(round([llength $members] / $length)))}]
+    if {$by_branch} {
+        set branches [dict create]
+        foreach flop $members {
+            dict lappend branches [branch_of [lindex $flop 0] [lindex $flop 3]] $flop
+        }
+        set groups {}
+        foreach branch [lsort [dict keys $branches]] {
+            foreach cluster [clusters_within [dict get $branches $branch] $cap] {
+                set cx [expr {[tcl::mathop::+ {*}[lmap flop $cluster { lindex $flop 1 }]] / [llength $cluster]}]
+                set cy [expr {[tcl::mathop::+ {*}[lmap flop $cluster { lindex $flop 2 }]] / [llength $cluster]}]
+                lappend groups [list $cluster $cx $cy [llength $cluster]]
+            }
+        }
+        incr branch_groups [llength $groups]
+        set members [lsort -integer -index 1 $groups]
+    }
     set size [llength $members]
+    set x 0
+    set y 0
     for {set column 0} {$column < $columns} {incr column} {
         set first [expr {$column * $size / $columns}]
         set last [expr {($column + 1) * $size / $columns - 1}]
@@ -163,7 +254,15 @@ foreach entry $domain_order {
         if {$column % 2 == 0} {
             set slice [lreverse $slice]
         }
-        lappend order {*}$slice
+        if {!$by_branch} {
+            lappend order {*}$slice
+            continue
+        }
+        foreach group $slice {
+            set visited [tour [lindex $group 0] $x $y]
+            lappend order {*}$visited
+            lassign [lindex $visited end] - x y
+        }
     }
 }
 
@@ -300,4 +399,17 @@ puts [format "Scan chains: %d flip-flops in %d chains of %d to %d, %d lock-up la
     $total $chains [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] $lockups $enable_pins $buffers $level]
 foreach entry $domain_order {
     puts "Scan chains: [lindex $entry 1] flip-flops on [lindex $entry 0]"
+}
+if {$by_branch} {
+    set steps {}
+    foreach chain $chain_flops {
+        for {set i 1} {$i < [llength $chain]} {incr i} {
+            lassign [lindex $chain [expr {$i - 1}]] - x0 y0
+            lassign [lindex $chain $i] - x1 y1
+            lappend steps [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDbUnitsPerMicron]}]
+        }
+    }
+    set over [llength [lmap step $steps { if {$step <= $::env(SCAN_NEIGHBOUR_CAP)} continue; set step }]]
+    puts [format "Scan chains: %d groups of a clock gate's flip-flops; neighbours %.2f um apart on average, %.1f um at most, %d steps over %s um" \
+        $branch_groups [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}] [tcl::mathfunc::max {*}$steps] $over $::env(SCAN_NEIGHBOUR_CAP)]
 }

@@ -92,6 +92,9 @@ foreach net [$block getNets] {
 # Registers are judged at both sides, the scan input included. Their own hold check must stay above
 # the floor, because the hold time changes with the threshold voltage.
 set hold_floor [expr {min($hold_before, $margin / 4.0)}]
+if {[info exists ::env(VT_RECOVERY_HOLD_FLOOR)] && $::env(VT_RECOVERY_HOLD_FLOOR) ne ""} {
+    set hold_floor [expr {min($hold_before, $::env(VT_RECOVERY_HOLD_FLOOR))}]
+}
 proc keeps_margin {inst margin hold_floor} {
     if {![[$inst getMaster] isSequential]} {
         return [expr {[pin_slack $inst out max] >= $margin}]
@@ -154,7 +157,12 @@ proc neighbours_on_path {path_end swapped} {
     dict keys $names
 }
 
+# VT_RECOVERY_SETUP_FLOOR, where set, is the setup slack in ps that the swaps may spend the worst path down
+# to, in place of its slack before them; VT_RECOVERY_HOLD_FLOOR above does the same for hold.
 set setup_floor [expr {min($setup_before, $margin)}]
+if {[info exists ::env(VT_RECOVERY_SETUP_FLOOR)] && $::env(VT_RECOVERY_SETUP_FLOOR) ne ""} {
+    set setup_floor [expr {min($setup_before, $::env(VT_RECOVERY_SETUP_FLOOR))}]
+}
 set restored 0
 for {set round 0} {$round < 20} {incr round} {
     set failing {}

@@ -15,13 +15,7 @@ set period_ps [get_property [get_clocks clk] period]
 set limit_ps [expr {0.05 * $period_ps}]
 
 # parasitics: extracted from the wires where the layout is routed, else estimated from the placement
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
+set routed [is_routed $block]
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

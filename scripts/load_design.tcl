@@ -51,6 +51,16 @@ proc load_design {path} {
     return $block
 }
 
+# a layout with wires on any net
+proc is_routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc standard_cell {master} {
     expr {[$master getType] ne "BLOCK" && ![$master isFiller] && ![$master isEndCap]
           && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}

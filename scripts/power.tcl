@@ -13,13 +13,7 @@ set block [load_design $design]
 read_sdc $::env(OWN_FUNC_SDC)
 
 # Parasitics are extracted once for each layout where it is routed, else estimated from the placement.
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
+set routed [is_routed $block]
 if {$routed} {
     set spef $work/[file rootname [file tail $design]].spef
     if {![file exists $spef] || [file mtime $spef] < [file mtime $design]} {
