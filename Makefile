@@ -55,7 +55,7 @@ define stamp
 		if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 endef
 
-.PHONY: all synth floorplan outline place cts grt route paths maps views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 signoff-1.x compact-signoff-stream fast-signoff-stream clean FORCE
+.PHONY: all synth floorplan outline place cts grt route paths maps views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 signoff-1.x compact-signoff-stream fast-signoff-stream fast-lp-signoff-stream clean FORCE
 
 all: synth
 
@@ -320,18 +320,19 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early
 	$(MAKE) --no-print-directory -j1 layout-check
 
-# All four releases: the sign-off and the own checks all run, and any failing fails the target.
+# All five releases: the sign-off and the own checks all run, and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record
-# those of 1.1, COMPACT_SIGNOFF_FLAGS=--record those of 2.0 and FAST_SIGNOFF_FLAGS=--record those of 3.0.
-# Releases 2.0 and 3.0 need nothing of release 1.0's layout, so they run beside releases 1.0 and 1.1,
-# once the netlist and patched copies that they share are built. Each stream holds a job slot from start
-# to end, so with fewer slots than streams the chain of releases 1.0 and 1.1, the longest, waits for one.
-SIGNOFF_JOBS := 3
+# those of 1.1, COMPACT_SIGNOFF_FLAGS=--record those of 2.0, FAST_SIGNOFF_FLAGS=--record those of 3.0 and
+# FAST_LP_SIGNOFF_FLAGS=--record those of 3.1. Releases 2.0, 3.0 and 3.1 need nothing of release 1.0's
+# layout, so they run beside releases 1.0 and 1.1, once the netlist and patched copies that they share
+# are built. Each stream holds a job slot from start to end, so with fewer slots than streams the chain of
+# releases 1.0 and 1.1, the longest, waits for one.
+SIGNOFF_JOBS := 4
 
 signoff:
 	$(MAKE) --no-print-directory eco-synth fast-tree
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=recurse signoff-1.x compact-signoff-stream \
-		fast-signoff-stream
+		fast-signoff-stream fast-lp-signoff-stream
 
 signoff-1.x: route
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
@@ -343,13 +344,16 @@ compact-signoff-stream:
 fast-signoff-stream:
 	$(MAKE) --no-print-directory fast-signoff SIGNOFF_FLAGS="$(FAST_SIGNOFF_FLAGS)"
 
+fast-lp-signoff-stream:
+	$(MAKE) --no-print-directory fast-lp-signoff SIGNOFF_FLAGS="$(FAST_LP_SIGNOFF_FLAGS)"
+
 signoff-1.0: route
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact build/fast
+	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact build/fast build/fast_lp
 
 # own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
 OWN := build/own
