@@ -292,3 +292,75 @@ and run records, who worked its budgets, schedule and power through by hand.
      - scan port budgets in func at 407 ps; the plan states 15
      - sign-off timing of the scan ports in func
      - covered: ``constraints/fast/func.sdc`` and the sign-off configuration give 407 ps, and the sign-off's port timing passes (run fast1); ``doc/plan.rst`` states 15 cycles
+
+Release 3.1
+===========
+
+The plan of the power and area recovery was read by a reviewer with the
+requirements, the whole plan, release 3.0's locked limits and the sign-off
+command's help pages on what it measures.
+
+.. list-table:: Findings on release 3.1 and their cover
+   :header-rows: 1
+   :widths: 4 30 8 30 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - G1
+     - a rebuilt tree shifts the mean arrival at the port registers by about a buffer (25 ps at SS); a shorter latency takes that from the neighbours' channel budget, a longer one tightens input hold at FF, and release 3.0's reference registers fall off the mean
+     - serious
+     - the mean arrival of clk and axil_clk at the port registers stays within 5 ps of release 3.0's at SS, TT and FF; release 3.1 picks its own reference registers at each corner
+     - own check of pins and port-register arrival (``make own-port-arrival``, seen to fail on a moved pin by ``make port-arrival-selftest``); own hand-off constraints check at SS, TT and FF
+     - covered: the tree step brings each clock to release 3.0's arrival at SS and FF; all 306 pins equal and the means within 1.6 ps at every corner (run lp3); the hand-off constraints of each corner agree with the project's (run lp3)
+   * - G2
+     - 14.16 - 1.1 = 13.06 mW over the 13.0 mW goal; a tenth of the clock is 0.26 mW; the estimate counted gains only
+     - serious
+     - plan for about 1.4 mW; breakdown first; more levers named; the goal stays
+     - the trial's breakdown; the closure table against release 3.0; the sign-off goal ``cell_power_mw``
+     - covered: 11.96 mW at full load in the own table, 2.20 mW under release 3.0 (run lp3); the sign-off goal in run lp3's whole run
+   * - G3
+     - clock and hold changes judged at full load raise idle or partial load; gate clones add ungated tree at 3 to 4 uW each
+     - serious
+     - every idea judged with all three workloads; gates stay whole with a stronger cell rather than clones; balance by placement and tree building, not added delay
+     - the own idle and partial-load power of each deciding run and of the release layout
+     - covered: the gate of ICGx1 at 64 bits raised idle power by 0.2 mW through padding of the ungated tree and was dropped for ICGx3 (runs x5, r1); release 3.1 draws 1.43 mW idle and 5.06 mW at partial load against release 3.0's 1.50 and 5.88 mW (run lp3)
+   * - G4
+     - reissuing release 2.0's hand-off constraints breaks its byte-for-byte rebuild or leaves them under no sign-off
+     - serious
+     - taken out of this release; release 2.0's constraints stay as built with their miss at TT listed
+     - release 2.0's record and README row
+     - covered: release 2.0's files are unchanged and its DEF rebuilds byte for byte (run check3)
+   * - G5
+     - 47 to 55 ps of derated launch after capture against a 31.1 ps tree skew looked like a contradiction, and no figure measured the balance
+     - serious as reported
+     - the plan states what each figure is; the derated launch-to-capture difference of the worst setup endpoints is the balance's figure, before and after
+     - the trial's breakdown and the closure record
+     - covered: both figures for release 3.0 and release 3.1 in ``runs/fast_lp.rst``
+   * - G6
+     - a new ID could be rejected by chip software that checks for 0x43534903
+     - minor
+     - the integration notes say which IDs a chip's software accepts
+     - ``doc/integration.rst``; the registers test of the bench
+     - covered: no RTL changed, so release 3.1 reads 0x43534903 as release 3.0 does, and the integration notes say so
+   * - G7
+     - fixed SRAM additions undercount IR drop if the RTL cuts macro reads
+     - minor
+     - additions recomputed from the new report if the RTL changes the macros' activity
+     - sign-off ir check with the additions in the configuration
+     - covered: no RTL changed, so the additions stay 1.522 and 1.330 mW; the sign-off's ir check of run lp3
+   * - G8
+     - chains stitched by gated branch lengthen scan nets that toggle in functional mode
+     - minor
+     - a cap on the distance between chain neighbours; the change judged on power
+     - chain lengths and power in the deciding run's record
+     - covered: 20 um cap; neighbours 2.2 um apart on average, 69 steps over the cap between groups; chains of 426 to 427; full-load power fell with the hold buffers (runs r1 to r3, lp3)
+   * - G9
+     - a hold slack of zero leaves a later ECO no room
+     - minor
+     - hold at FF at least +5 ps
+     - sign-off hold at FF; the closure record
+     - covered: hold at FF in the sign-off of run lp3, with the repair's margin at 7 ps

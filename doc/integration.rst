@@ -216,6 +216,55 @@ for each corner with that corner alone loaded, so each names the register
 nearest the mean arrival at its own corner; a chip times each corner with
 its own file. The hand-off constraints of releases 1.0 to 2.0 stay as built.
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with less standard-cell power and area: the same
+RTL, function, ports, clocks, constraints, periods, footprint, grid and bump
+map, synthesized and laid out afresh. A chip built around release 3.0 takes
+it without change. Every pin stands where release 3.0 has it, on the same
+layer and with the same rectangle, so the abstract differs from release
+3.0's only inside the outline, and the mean clock arrival at the port
+registers lies within 5 ps of release 3.0's at SS, TT and FF, so the chip's
+balance and its channel budgets hold. No RTL changed, so the ID register
+reads 0x43534903, as in release 3.0; a chip's software that accepts release
+3.0 accepts release 3.1 and can't tell the two apart, which it has no need
+to, since their function, latencies and throughput in cycles are the same.
+``make fast-lp-views`` builds the hand-off set in ``build/fast_lp/views``, and
+the abstract and timing views are committed in ``views/fast_lp/``. Figures
+here come from run lp3 (``runs/fast_lp.rst``).
+
+.. table:: What changes for the chip in release 3.1, run lp3
+
+   ===============================  ==================================  ==================================
+   item                             release 3.0                         release 3.1
+   ===============================  ==================================  ==================================
+   pins, footprint, bumps           release 3.0's                       the same, pin for pin
+   ID register                      0x43534903                          0x43534903
+   port-register clock arrival,     clk 280.3, 202.9, 158.9 ps;         clk 280.9, 202.5, 157.4 ps;
+   mean (SS, TT, FF)                axil_clk 296.6, 215.5, 168.1 ps     axil_clk 295.2, 214.8, 168.0 ps
+   all-register mean arrival        clk 273.9, 196.9, 152.9 ps;         clk 284.2, 204.5, 158.7 ps;
+   (SS, TT, FF)                     axil_clk 294.9, 214.4, 167.5 ps     axil_clk 294.4, 214.5, 168.0 ps
+   hand-off constraints             one file a mode and corner, each    the same form, each with release
+                                    with its own reference register     3.1's own reference register
+   standard-cell power, TT          14.16 / 5.88 / 1.50 mW              11.96 / 5.06 / 1.43 mW
+   (full, partial, idle)
+   SRAM power for IR drop           1.667 mW per accessed macro         the same
+   timing views                     ``views/fast/``                     ``views/fast_lp/``
+   hand-off set                     ``build/fast/views``                ``build/fast_lp/views``
+   ===============================  ==================================  ==================================
+
+The registers at the ports arrive as in release 3.0, but the block's other
+registers arrive about 10 ps later at SS on clk, since the port budgets of
+the hand-off constraints count from the register nearest the mean of all
+registers: release 3.1's files name their own reference registers, one for
+each corner. A chip that times release 3.1 takes its timing views and its
+hand-off constraints together, as it did with release 3.0's. Release 3.1
+draws less current, so its share of the chip's IR drop falls (the sign-off's
+figures of run lp3 are in ``runs/fast_lp.rst``). Scan keeps sixteen chains of
+426 to 427 flip-flops, but the order within each chain differs (the chain
+order file of the hand-off set).
+
 Hand-off set
 ============
 

@@ -983,3 +983,143 @@ first routed layout decided the strap plan: 1.98% on VDD and 2.31% on VSS
 (run fast1, release 1.1: 1.91% and 2.29%), within 3% on each rail, so the
 M5 to M8 strap pitch and the M9 pitch keep release 1.0's values and the
 grade has no grid setting of its own.
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 respun for power and area. Its RTL, function,
+ports, clocks, constraints, periods, footprint, macro places, keep-out, grid
+and bump map are release 3.0's, and so is its ID (0x43534903), since no RTL
+changed. A chip built around release 3.0 takes it as it is: every pin stands
+where release 3.0 has it, and the mean clock arrival at the port registers
+stays within 5 ps of release 3.0's at SS, TT and FF. What changes is the
+netlist, the clock tree below the ports, the scan order and the hold repair.
+Releases 1.0 to 3.0 stay as they were handed off, and ``make`` builds all
+four byte for byte.
+
+.. table:: Release 3.1 against release 3.0
+
+   ==========================================  ========================  ==========================
+   item                                        release 3.0 (run fast1)   release 3.1 (run lp3)
+   ==========================================  ========================  ==========================
+   standard-cell power at full load, TT        14.16 mW                  11.96 mW (at most 13.0)
+   partial load, idle (of full load)           5.88 mW (41.5%),          5.06 mW (42.3%),
+                                               1.50 mW (10.6%)           1.43 mW (11.9%)
+   cell area (the sign-off's, without taps)    7,664.0 um²               6,645.3 um² (at most 7,430)
+   cells, placed with trees                    53,021                    48,878
+   hold buffers                                4,344                     2,117
+   clock gates, inferred and instantiated      607 and 154               97 and 154
+   setup at SS, hold at FF (sign-off)          +21.1 ps, +6.6 ps         at least +10 and +5 ps
+   synthesis profile                           default                   recovery
+   settings                                    ``flow/config_fast.mk``   ``flow/config_fast_lp.mk``
+   sign-off configuration                      ``csi_engine_fast.toml``  ``csi_engine_fast_lp.toml``
+   ==========================================  ========================  ==========================
+
+The sources are release 3.0's patched copy in ``build/fast/src``, with the
+grade's design file, constraints and testbench, all unchanged. The locked
+limits of ``signoff/csi_engine_fast_lp.limits.toml`` are release 3.0's with
+two goals: ``cell_power_mw`` (the sign-off's power of its workload at TT less
+the macros') at most 13.0 mW, and ``cell_area_um2`` at most 7,430 um². The
+sign-off's power settings (mode, corner, window, the SRAM additions of 1.522
+and 1.330 mW, the bump feeds) are release 3.0's, since the RTL and so the
+macros' activity do not change.
+
+Where the power goes
+--------------------
+
+Release 3.0's routed layout drew 14.16 mW of standard-cell power at full load
+(run fast1): 7.61 mW in combinational cells (4.43 mW of it switching), 3.97 mW
+in the flip-flops, almost all of it internal, 2.57 mW in the clock network,
+and under 0.1 mW of leakage at TT. The breakdown of that layout by group,
+kind, unit and class is the record of the trial (``runs/fast_lp.rst``). Three
+facts set the plan. Synthesis split each enable set among copies of ICGx1 by
+its drive, so the 3,934 gated bits of the inferred gates took 607 gates of
+6.5 bits on average, and the ungated tree had to reach 746 gate pins. The
+hold repair's 4,344 buffers sat mostly on scan inputs (about seven in ten
+chains, in the trial of the same flow), where neighbours of a chain hang on
+different gates, and each of them switches with the previous flip-flop in
+functional mode too. And the platform's bar on the narrow cells (``*xp*``)
+left synthesis with nothing smaller than the x1 gates, while leakage at TT is
+too small for the SLVT share to matter.
+
+The levers, largest first, were judged on globally routed layouts with the
+activity of all three workloads, and each was kept only if it lowered full-load
+power without raising idle or partial-load power (``runs/fast_lp.rst``,
+runs x1 to r5):
+
+- Synthesis (the recovery profile, ``tools/README.rst``): high effort with
+  the narrow cells freed took cell area from 7,664 to about 7,170 um² at
+  global route, and one ICGx3 for each enable set of up to 64 bits took the
+  inferred gates from 607 to 97. At normal effort the narrow cells put the
+  clock out of synthesis' reach and it relaxed the period, so the profile
+  maps at high effort. A stronger gate cell (ICGx3) drives its set, so the
+  tree below a gate stays shallow. With ICGx1 at 64 bits the tree builder
+  padded the ungated branches to balance the deeper gated ones, and idle power
+  rose by 0.2 mW (run x5).
+- Scan order (``SCAN_ORDER=branches``): the flip-flops of one gate follow one
+  another in a chain, in groups whose members lie within 20 um of each other,
+  and the groups follow release 3.0's columns. Neighbours then share a
+  branch, and the hold buffers on scan inputs fell by about half (runs r1 to
+  r3). The chains keep 426 to 427 flip-flops; neighbours lie 2.2 um apart on
+  average.
+- Hold repair: the kit's delay cells (HB1xp67 to HB4xp67) are freed for the
+  repair, which the platform's bar on narrow cells had kept out, and the
+  repair's margin at FF is 7 ps instead of 10. The extracted hold of release
+  3.0 came out 3.4 ps under its repair margin, and release 3.1's first routed
+  layouts came out 1 to 2 ps above 7 ps of margin at sign-off, against the
+  floor of +5 ps.
+- Sizing after routing is left at the leakage recovery's threshold-voltage
+  swap, now with floors of 5 ps of setup and 6 ps of hold in the flow's own
+  extracted timing (the sign-off reads 6 to 7 ps more setup). The goals were
+  met with over 1 mW and 780 um² to spare, so no cell was downsized after
+  routing and no flip-flop's drive changed; the flip-flops are SDFHx1 but
+  for about 170 in both releases.
+
+Clock tree and port arrival
+---------------------------
+
+The tree of release 3.1 is shallower below the gates (433 buffers behind the
+clk gates against 933) and reaches 238 gate pins instead of 746 above them,
+so it arrives about 15 ps earlier at the port registers. A chip built around
+release 3.0 balanced its own registers to release 3.0's latency, and release
+3.0's hand-off constraints count the port budgets from it, so the tree step
+(``flow/clock_tree_repair.tcl``) brings each clock back with buffers between
+its port and its tree: after the crossing balance of release 1.0, buffers are
+added until the mean arrival at the port registers reaches the target at the
+slow corner, and each of them and of the balance buffers then takes the size
+and threshold voltage that brings the means nearest the targets at the slow
+and fast corners together. The targets are release 3.0's means at its tree
+step (clk 297.4 and 171.0 ps, axil_clk 298.7 and 170.9 ps at SS and FF), less
+what routing added to release 3.1's arrival beyond release 3.0's in runs lp1
+and lp2 (``flow/config_fast_lp.mk``). The port registers are the flip-flops
+on timing paths from the functional inputs or to the functional outputs (175
+of clk and 81 of axil_clk in release 3.1). On the routed layout their mean
+arrival lies within 1.6 ps of release 3.0's at every corner (run lp3).
+
+Every signal pin is placed from release 3.0's table of pins
+(``fast_lp/release_3_0_ports.txt``, written by ``make port-arrival-reference``
+from release 3.0's layout). Release 1.0's pin sides leave the placer free
+within an edge, and a new placement moved 127 of them (run lp1), so the table
+now fixes them all.
+
+Power and area budget
+---------------------
+
+.. table:: Budget and measured result (full load, TT, own power table)
+
+   ======================================  ============  ==============  ================
+   item                                    release 3.0   release 3.1     change
+   ======================================  ============  ==============  ================
+   combinational cells                     7.61 mW       5.89 mW         -1.72 mW
+   flip-flops                              3.97 mW       4.04 mW         +0.07 mW
+   clock network                           2.57 mW       2.03 mW         -0.55 mW
+   standard cells                          14.16 mW      11.96 mW        -2.20 mW (15.5%)
+   cell area                               7,664.0 um²   6,645.3 um²     -1,018.7 um²
+   ======================================  ============  ==============  ================
+
+The plan allowed about 1.4 mW against the 1.16 mW needed; the layout gave
+2.20 mW and 1,019 um². Most of it is in the combinational cells, which are
+smaller and fewer and switch less capacitance (internal power 3.10 to 1.96 mW,
+switching 4.43 to 3.87 mW), and the rest in the clock network (0.55 mW). The
+flip-flops are the same cells with the same activity. Later ECOs keep their margin of setup (+10 ps) and
+hold (+5 ps) and the block keeps 0.8 mW of power under its goal.

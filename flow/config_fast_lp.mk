@@ -4,6 +4,10 @@
 export CSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(CSI_ROOT)/flow/config_fast.mk
 
+# The recovered netlist fills less of the same outline: 6,292.4 um² of cells with taps in 12,719.8 um²
+# of free core, 49.5% (run lp3).
+export CORE_UTILIZATION_TARGET = 0.49
+
 # Every signal pin stands where release 3.0 has it.
 export PIN_REFERENCE = $(CSI_ROOT)/fast_lp/release_3_0_ports.txt
 

@@ -75,3 +75,23 @@ csi_engine_fast,setup_slack_ns,0.021148
 csi_engine_fast,synth_cells,45285
 csi_engine_fast,timed_endpoints,29784
 csi_engine_fast,wire_length_um,286409
+csi_engine_fast_lp,bench_cycles,265290
+csi_engine_fast_lp,bench_idle_end_ns,16455.8
+csi_engine_fast_lp,bench_idle_start_ns,175.824
+csi_engine_fast_lp,bench_partial_subband_hypothesis_cycles,16.6055
+csi_engine_fast_lp,bench_search_end_ns,215912
+csi_engine_fast_lp,bench_search_start_ns,506.715
+csi_engine_fast_lp,bench_subband_hypothesis_cycles,16.1515
+csi_engine_fast_lp,cell_area_um2,6645.33
+csi_engine_fast_lp,cell_power_mw,11.8927
+csi_engine_fast_lp,core_area_um2,17449.3
+csi_engine_fast_lp,die_area_um2,18632.5
+csi_engine_fast_lp,excepted_endpoints,0
+csi_engine_fast_lp,exceptions,2
+csi_engine_fast_lp,hold_slack_ns,0.00723
+csi_engine_fast_lp,period_ns,0.8138
+csi_engine_fast_lp,power_mw,35.3494
+csi_engine_fast_lp,setup_slack_ns,0.022419
+csi_engine_fast_lp,synth_cells,43581
+csi_engine_fast_lp,timed_endpoints,28768
+csi_engine_fast_lp,wire_length_um,261532
