@@ -577,6 +577,21 @@ own-power:
 	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
 	tclsh scripts/power_ratio.tcl $(POWER_WORK) | tee $(POWER_WORK)/ratio.log
 
+# The layout broken down by cell class, hold chain, clock balance, group, unit and clock network. It reads
+# the power runs' activity and parasitics, which are made only where they are missing.
+BREAKDOWN := $(OWN)/breakdown
+BREAKDOWN_INPUTS = $(POWER_RUNS:%=$(POWER_WORK)/%.vcd.gz) $(POWER_WORK)/parasitics.done
+
+.PHONY: breakdown
+breakdown: $(OWN_SEQUENTIAL_LIBS)
+	$(if $(filter-out $(wildcard $(BREAKDOWN_INPUTS)),$(BREAKDOWN_INPUTS)),$(MAKE) --no-print-directory own-power)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_SPEF=$(if $(wildcard $(FINAL_DEF)),$(FLOW_RESULTS)/6_final.spef) \
+		OWN_FUNC_SDC=$(FUNC_SDC) OWN_SHIFT_SDC=$(SHIFT_SDC) OWN_TABLES=$(BREAKDOWN) OWN_JOBS=$(THREADS) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/layout_breakdown.tcl,$(BREAKDOWN)/layout.log)
+	$(call own_run,OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_WORK=$(POWER_WORK) OWN_RUNS="$(POWER_RUNS)" \
+		OWN_SCOPE=activity_tb/bench/dut OWN_TABLES=$(BREAKDOWN) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/power_breakdown.tcl,$(BREAKDOWN)/power.log)
+
 # release 1.1
 include eco/eco.mk
 

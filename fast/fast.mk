@@ -25,7 +25,8 @@ ifeq ($(NETLIST),$(ECO_BASE_NETLIST))
 
 .PHONY: fast-tree fast-bench fast-unit fast-synth fast-place fast-grt fast-route fast-paths fast-maps fast-views \
 	fast-equivalence fast-early fast-placed-check fast-layout-check fast-own-checks fast-image fast-signoff \
-	fast-ci fast-ci-checks fast-ci-flow fast-trial fast-trial-grt fast-trial-route fast-trial-paths fast-trial-maps
+	fast-ci fast-ci-checks fast-ci-flow fast-trial fast-trial-grt fast-trial-route fast-trial-paths fast-trial-maps \
+	fast-breakdown
 
 fast = $(MAKE) --no-print-directory $(FAST_OVERRIDES)
 
@@ -88,6 +89,9 @@ fast-layout-check: fast-route
 
 fast-own-checks: fast-route
 	$(fast) own-checks
+
+fast-breakdown: fast-route
+	$(fast) breakdown
 
 fast-image: fast-route
 	$(fast) image

@@ -45,16 +45,7 @@ report_clock_skew
 set failures 0
 set means [dict create]
 foreach clock {clk axil_clk} {
-    set latencies {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set path [sta::vertex_worst_arrival_path_rf [sta::Pin_vertices $pin] rise max]
-        if {$path eq "NULL"} {
-            puts "FAIL no clock arrival at [get_full_name $pin]"
-            incr failures
-            continue
-        }
-        lappend latencies [expr {[$path arrival] * 1e12}]
-    }
+    set latencies [late_clock_arrivals $clock]
     if {[llength $latencies] == 0} {
         puts "FAIL clock $clock reaches no register"
         incr failures

@@ -51,6 +51,21 @@ proc load_design {path} {
     return $block
 }
 
+# late clock arrival in ps at every register clock pin of a clock, or a FAIL line and nothing where one
+# has none
+proc late_clock_arrivals {clock} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set path [sta::vertex_worst_arrival_path_rf [sta::Pin_vertices $pin] rise max]
+        if {$path eq "NULL"} {
+            puts "FAIL no clock arrival at [get_full_name $pin]"
+            return {}
+        }
+        lappend latencies [expr {[$path arrival] * 1e12}]
+    }
+    return $latencies
+}
+
 # a layout with wires on any net
 proc is_routed {block} {
     foreach net [$block getNets] {
