@@ -329,6 +329,10 @@ ci-flow:
 # releases 1.0 and 1.1, the longest, waits for one.
 SIGNOFF_JOBS := 4
 
+# A whole sign-off of one release needs up to about 12 GB, and four at once ran out of memory (run
+# release8), so the streams take turns at the whole sign-off and overlap in everything else.
+whole_signoff = mkdir -p build && flock build/signoff.lock signoff run
+
 signoff:
 	$(MAKE) --no-print-directory eco-synth fast-tree
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=recurse signoff-1.x compact-signoff-stream \
@@ -350,7 +354,7 @@ fast-lp-signoff-stream:
 signoff-1.0: route
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
-	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	status=0; $(whole_signoff) $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact build/fast build/fast_lp

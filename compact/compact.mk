@@ -71,7 +71,7 @@ compact-maps:
 compact-signoff: compact-route
 	$(MAKE) --no-print-directory compact-views
 	$(MAKE) --no-print-directory compact-equivalence
-	status=0; signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(whole_signoff) $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory compact-own-checks || status=1; \
 		$(MAKE) --no-print-directory compact-layout-check || status=1; exit $$status
 

@@ -143,7 +143,7 @@ eco-image: eco-layout
 eco-signoff: eco-layout
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-equivalence
-	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(whole_signoff) $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory eco-own-checks || status=1; \
 		$(MAKE) --no-print-directory eco-layout-check || status=1; exit $$status
 

@@ -99,7 +99,7 @@ fast-image: fast-route
 fast-signoff: fast-route
 	$(MAKE) --no-print-directory fast-views
 	$(MAKE) --no-print-directory fast-equivalence
-	status=0; signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(whole_signoff) $(FAST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory fast-own-checks || status=1; \
 		$(MAKE) --no-print-directory fast-layout-check || status=1; exit $$status
 

@@ -76,7 +76,7 @@ fast-lp-breakdown: fast-lp-route
 fast-lp-signoff: fast-lp-route
 	$(MAKE) --no-print-directory fast-lp-views
 	$(MAKE) --no-print-directory fast-lp-equivalence
-	status=0; signoff run $(FAST_LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(whole_signoff) $(FAST_LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory fast-lp-own-checks || status=1; \
 		$(MAKE) --no-print-directory fast-lp-layout-check || status=1; exit $$status
 
