@@ -1035,10 +1035,12 @@ kind, unit and class is the record of the trial (``runs/fast_lp.rst``). Three
 facts set the plan. Synthesis split each enable set among copies of ICGx1 by
 its drive, so the 3,934 gated bits of the inferred gates took 607 gates of
 6.5 bits on average, and the ungated tree had to reach 746 gate pins. The
-hold repair's 4,344 buffers sat mostly on scan inputs (about seven in ten
-chains, in the trial of the same flow), where neighbours of a chain hang on
-different gates, and each of them switches with the previous flip-flop in
-functional mode too. And the platform's bar on the narrow cells (``*xp*``)
+hold repair's 4,344 buffers sat mostly on scan inputs (2,219 buffers on 2,070
+of 3,089 endpoints), where neighbours of a chain hang on different gates,
+each of them switching with the previous flip-flop in functional mode too,
+and 2,637 of them lay on chains that no corner needed once the layout was
+routed and its leakage recovered, since the repair ran at 10 ps of margin on
+estimated parasitics. And the platform's bar on the narrow cells (``*xp*``)
 left synthesis with nothing smaller than the x1 gates, while leakage at TT is
 too small for the SLVT share to matter.
 

@@ -3,7 +3,7 @@ Welshite-CSI engine: the project's checks
 ==========================================
 
 The engine is signed off by the ``signoff`` command together with nine checks
-of its own. They cover the targets of the specification that the command does
+of its own, and release 3.1 with a tenth (Release 3.1, below). They cover the targets of the specification that the command does
 not measure: the SLVT share, clock gating, idle and partial-load power, the
 clock tree, the scan chains, the state of the control outputs after reset, and
 the timing views, constraints and abstract that go to the chip.
@@ -505,6 +505,76 @@ it broke a tie between two registers at the mean arrival the other way than
 OpenSTA does. The grade's files are now written by OpenROAD's timer, and the
 check passes with no gap. The earlier releases' hand-off constraints are
 written as before.
+
+Release 3.1
+===========
+
+``make fast-lp-own-checks`` runs the nine checks of release 3.0 on the
+recovered layout, with ``views/fast_lp`` and release 3.0's constraints, and
+a tenth of its own. ``own-port-arrival`` (``port_arrival.tcl``,
+``port_compare.py``) holds release 3.1 to release 3.0 for a chip built
+around it. In one OpenROAD session for each of SS, TT and FF it extracts the
+routed wires, reads the functional constraints and takes the port registers
+of each clock: the flip-flops on a timing path from a functional input or to
+a functional output, clock and scan ports left out. Their mean arrival,
+midway between early and late as the sign-off's helper computes it, must lie
+within 5 ps of release 3.0's, and every block pin must equal release 3.0's in
+name, direction, layer and rectangle. The reference is
+``fast_lp/release_3_0_ports.txt``, which ``make port-arrival-reference``
+writes from release 3.0's routed layout. ``make port-arrival-selftest`` moves
+``irq`` by one track in a copy of release 3.0's DEF and passes only when the
+check fails on that pin and nothing else; it did, and release 3.0 against
+its own table passed with no difference. Port-register counts may differ
+between the releases, since synthesis draws other logic; release 3.1 has 175
+on clk against release 3.0's 172, and 81 on axil_clk in both.
+
+``make breakdown`` (``fast-breakdown``, ``fast-lp-breakdown``) is no check
+but a record: ``layout_breakdown.tcl`` sorts the cells by class, follows each
+chain of hold buffers to its endpoint and times hold at the three corners in
+both modes, one session each, and ``power_breakdown.tcl`` splits the own
+power runs by group, kind, unit and part of the clock network. Each fails
+when an input is missing or its totals disagree with the power report; both
+were seen to fail, on a placed DEF without hold buffers and on a missing or
+misscoped activity file.
+
+.. table:: Figures of release 3.1, run lp3
+
+   ======================  ==============================================  =================================
+   figure                  value                                           run
+   ======================  ==============================================  =================================
+   SLVT share              18.4% of the layout's cells, 28.6% of its       lp3
+                           synthesized netlist
+   clock-gated flip-flops  98.2% (6,696 of 6,820)                          lp3
+   full-load power         11.96 mW standard cells, macros 8.59 mW         lp3, typical, 814 ps clock
+   partial-load power      5.06 mW, 42.3% of full load                     lp3, typical
+   idle power              1.43 mW, 11.9% of full load                     lp3, typical
+   clk insertion, slow     288.1 to 317.9 ps, mean 306.7, skew 29.9        lp3, limit 40.7 ps
+   clk insertion, typical  204.6 to 228.3 ps, mean 220.0, skew 23.7        lp3
+   clk insertion, fast     156.9 to 177.2 ps, mean 170.4, skew 20.3        lp3
+   clock means apart       8.2 ps slow, 8.9 ps typical, 8.5 ps fast        lp3
+   scan shift              16 chains of 426 to 427 flip-flops pass         lp3
+   reset from X            no control output X after edge 2                both netlists of lp3
+   timing views            0.68, 0.51 and 0.36 ps in the functional mode   lp3, 568 port checks each
+                           at SS, TT and FF; in shift 0.68 ps at SS and
+                           FAILS at TT and FF (2.27 and 3.07 ps)
+   hand-off constraints    0.00 ps at SS, TT and FF, in both modes,        lp3, 568 port checks each
+                           each corner against its own file
+   pins and port arrival   306 pins equal; port-register means within      lp3
+                           1.6 ps of release 3.0's at SS, TT and FF
+   keep-out                square open on M1 to M4 and the implants        ``views/fast_lp``
+   layout check            outline, utilization 49.47% against the target  lp3, placed and routed
+                           of 49 +- 1%, the rest as release 3.0
+   ======================  ==============================================  =================================
+
+The timing views of the shift mode miss the flat block at TT and FF at one
+port, ``m_rpt_tready``, whose hold check goes through an input buffer, an
+HB1xp67 delay cell of the hold repair and two gates into the data pin of
+``u_report_tx.sent_first_q``. The view's hold table for the port, read at the
+check's slews, comes out 2.27 ps (TT) and 3.07 ps (FF) more pessimistic
+than the flat timing; the functional mode agrees within 0.51 ps, and shift
+mode does not select the data pin. The miss stands open: the views are
+pessimistic there, so a chip that times with them is safe, but the check's
+limit is not met.
 
 Not covered
 ===========

@@ -29,6 +29,15 @@ Runs
    check2    commit 87cbee0  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
    release6  commit 84d0f18  release PASS   +21.1     0         +6.6       0         0    17,449      53,021
    release7  commit f331bd5  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
+   trial     commit 10eff3e  routed         +21.1     0         +6.6       0         0    17,449      53,021
+   x5        commit 10eff3e  routed         +20.8     0         +8.6       0         0    17,449      50,787
+   r1        commit 10eff3e  global route   +9.3      0         n/a        0         n/a  17,449      49,532
+   lp1       commit 10eff3e  routed         +17.1     0         +8.6       0         0    17,449      48,863
+   lp2       commit 10eff3e  routed         n/a       n/a       n/a        0         0    17,449      n/a
+   lp3       commit 337e883  sign-off PASS  +22.4     0         +7.2       0         0    17,449      48,878
+   check3    commit 337e883  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release8  commit f08790a  failed, memory  sign-off       n/a       n/a       n/a        n/a       n/a  n/a         n/a
+   release9  commit b18c1f0  running        sign-off       n/a       n/a       n/a        n/a       n/a  n/a         n/a
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -66,7 +75,18 @@ gave all three routed DEFs byte for byte. Release6 rebuilt and signed off
 releases 2.0 and 3.0 from a fresh clone at the release bars (its row gives
 release 3.0, and release 2.0 came out as in release5), and release7 releases
 1.0 and 1.1 from a second one (its row gives release 1.1, and release 1.0
-came out as in release3), both in ``fast.rst``.
+came out as in release3), both in ``fast.rst``. ``fast_lp.rst`` is release
+3.1, the power and area recovery of the grade: the trial rebuilt release
+3.0's layout and broke its power down, x5 (with x1 to x4 and r2 to r5 in the
+record) judged synthesis and layout settings at global route, r1 the kept
+ones, lp1 and lp2 were the first routed layouts, lp3 the release layout,
+signed off whole, and check3 rebuilt releases 1.0 to 3.0 with release 3.1's
+scripts byte for byte. Release8 rebuilt all five releases from one fresh
+clone in one ``make signoff`` and ran out of memory with four whole
+sign-offs at once; release9 repeated it with the sign-offs one at a time,
+and its row gives release 3.1. WNS
+and hold of x5 and lp1 are the sign-off's slack checks alone; at r1 WNS is
+the router's estimate at global route.
 
 RTL freeze
 ==========
