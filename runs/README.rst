@@ -36,8 +36,8 @@ Runs
    lp2       commit 10eff3e  routed         n/a       n/a       n/a        0         0    17,449      n/a
    lp3       commit 337e883  sign-off PASS  +22.4     0         +7.2       0         0    17,449      48,878
    check3    commit 337e883  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
-   release8  commit f08790a  failed, memory  sign-off       n/a       n/a       n/a        n/a       n/a  n/a         n/a
-   release9  commit b18c1f0  running        sign-off       n/a       n/a       n/a        n/a       n/a  n/a         n/a
+   release8  commit f08790a  out of memory  n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release9  commit b18c1f0  running        n/a       n/a       n/a        n/a       n/a  17,449      n/a
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
