@@ -37,7 +37,7 @@ Runs
    lp3       commit 337e883  sign-off PASS  +22.4     0         +7.2       0         0    17,449      48,878
    check3    commit 337e883  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
    release8  commit f08790a  out of memory  n/a       n/a       n/a        n/a       n/a  17,449      n/a
-   release9  commit b18c1f0  running        n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release9  commit b18c1f0  release PASS   +22.4     0         +7.2       0         0    17,449      48,878
    ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -83,8 +83,9 @@ ones, lp1 and lp2 were the first routed layouts, lp3 the release layout,
 signed off whole, and check3 rebuilt releases 1.0 to 3.0 with release 3.1's
 scripts byte for byte. Release8 rebuilt all five releases from one fresh
 clone in one ``make signoff`` and ran out of memory with four whole
-sign-offs at once; release9 repeated it with the sign-offs one at a time,
-and its row gives release 3.1. WNS
+sign-offs at once; release9 repeated it with the sign-offs one at a time
+and passed releases 1.0, 2.0, 3.0 and 3.1 at the release bars before this
+was written, with release 1.1 under way; its row gives release 3.1. WNS
 and hold of x5 and lp1 are the sign-off's slack checks alone; at r1 WNS is
 the router's estimate at global route.
 

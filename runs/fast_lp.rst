@@ -497,8 +497,33 @@ holds it. Commit b18c1f0 has the streams take turns at the whole sign-off
 under a lock, so that one runs at a time, and run release9 repeats the run
 from a fresh clone of that commit beside the repository (started 04:17).
 
-Release9 had not finished when this record was written, so its verdicts
-and time are not recorded here.
+Release9 (``make signoff`` as above from a fresh clone of commit b18c1f0 in
+``/work``, beside the lock, into an empty build folder, started 04:17) rebuilt
+the five routed layouts by 04:47, all five ``6_final.def`` equal byte for byte
+to check3's references and to lp3's. The whole sign-offs then ran one at a
+time, beside the own checks and CI:
+
+.. table:: Run release9, as far as it had come at 05:55
+
+   ========  ==========================================================  ===========
+   release   verdict (report.json of the sign-off)                       written
+   ========  ==========================================================  ===========
+   1.0       SIGNOFF PASS csi_engine: 30 passed; not applicable:         05:05
+             frozen, antenna, levels, faults
+   2.0       SIGNOFF PASS csi_engine_compact: 30 passed, the same four   05:20
+             not applicable; own checks and layout check passed
+   3.0       SIGNOFF PASS csi_engine_fast: 30 passed, the same four      about 05:35
+             not applicable
+   3.1       SIGNOFF PASS csi_engine_fast_lp: 30 passed, the same four   about 05:50
+             not applicable
+   1.1       sign-off under way                                          n/a
+   ========  ==========================================================  ===========
+
+The invocation had not ended when this record was written, so its total time
+and the own checks of releases 1.0, 1.1, 3.0 and 3.1 in it are not recorded;
+release 3.1's own checks will fail on the views check, as above. Each whole
+sign-off took 15 to 18 minutes alone, so the invocation takes about two hours
+on this machine.
 
 What failed or went unchecked
 =============================
