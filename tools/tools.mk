@@ -26,8 +26,10 @@ check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(THREADS) $(4)
 # netlist simulation in four states, with the kit's cell models and no specify paths: TOP, FILES, plusargs
 simulate_netlist = poppy sim -nospecify --top $(1) --seed $(SEED) $(2) $(3)
 
-# hand-off views of the routed block, one corner a session: settings come from the environment
-write_view = laypnr -threads $(THREADS) -exit flow/views.tcl
+# hand-off views of the routed block, one corner a session: settings come from the environment, and
+# tools/views.tcl reads VIEW_SEPARATE_INPUTS before it runs flow/views.tcl
+VIEW_WRITER := tools/views.tcl
+write_view = laypnr -threads $(THREADS) -exit $(VIEW_WRITER)
 
 # hand-off constraints of one mode, resolved on the routed block: settings come from the environment
 write_constraints = laypnr -threads $(THREADS) -exit flow/handoff_sdc.tcl
