@@ -33,3 +33,6 @@ write_view = laypnr -threads $(THREADS) -exit $(VIEW_WRITER)
 
 # hand-off constraints of one mode, resolved on the routed block: settings come from the environment
 write_constraints = laypnr -threads $(THREADS) -exit flow/handoff_sdc.tcl
+
+# the chip-level read's top, routed around a release's abstract: settings come from the environment
+route_top = laypnr -threads $(THREADS) -exit
