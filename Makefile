@@ -212,17 +212,24 @@ $(VIEWS)/views_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
+# VIEW_SEPARATE_INPUTS=1 has the view writer time the inputs of a gate that carry one signal one by one, as
+# the flat block is timed; 0 gives the timing views of releases 1.0 to 3.1 as first handed off.
+VIEW_SEPARATE_INPUTS := 1
+
+$(VIEWS)/writer.sha256: FORCE
+	$(call stamp,$@,flow/views.tcl $(VIEW_WRITER),$(ROUTER_VERSION) $(VIEW_SEPARATE_INPUTS))
+
 # one timing view, with the abstract at the typical corner of the functional mode: MODE, CORNER
 write_timing_view = VIEW_LIBS="$(call view_libs,$(2))" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
-	VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/views_$(1).sdc VIEW_LIB=$@ \
+	VIEW_SEPARATE_INPUTS=$(VIEW_SEPARATE_INPUTS) VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/views_$(1).sdc VIEW_LIB=$@ \
 	VIEW_LIBRARY=$(basename $(notdir $@)) $(if $(filter func_TT,$(1)_$(2)),VIEW_LEF=$(VIEWS)/csi_engine.lef) \
 	$(write_view) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/$(1)_$(2).log; exit 1; }; \
 	sed -i '1{/generated-by/d}' $@ $(if $(filter func_TT,$(1)_$(2)),$(VIEWS)/csi_engine.lef)
 
-$(VIEW_CORNERS:%=$(VIEWS)/csi_engine_shift_%.lib): $(VIEWS)/csi_engine_shift_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views_shift.sdc flow/views.tcl
+$(VIEW_CORNERS:%=$(VIEWS)/csi_engine_shift_%.lib): $(VIEWS)/csi_engine_shift_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views_shift.sdc $(VIEWS)/writer.sha256
 	$(call write_timing_view,shift,$*)
 
-$(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib): $(VIEWS)/csi_engine_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views_func.sdc flow/views.tcl
+$(VIEW_CORNERS:%=$(VIEWS)/csi_engine_%.lib): $(VIEWS)/csi_engine_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/views_func.sdc $(VIEWS)/writer.sha256
 	$(call write_timing_view,func,$*)
 
 # the abstract comes with the typical functional view
