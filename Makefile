@@ -57,7 +57,7 @@ endef
 
 .PHONY: all synth floorplan outline place cts grt route paths maps views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 signoff-1.x compact-signoff-stream fast-signoff-stream fast-lp-signoff-stream clean FORCE
 
-all: synth
+all: synth chip-read
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -320,6 +320,7 @@ ci-checks:
 	$(MAKE) --no-print-directory -j1 eco-model
 	$(MAKE) --no-print-directory -j1 eco-unit
 	$(MAKE) --no-print-directory -j1 compact-bench
+	$(MAKE) --no-print-directory -j1 chip-read-selftest
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 place
@@ -397,7 +398,7 @@ own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
 .PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc own-handoff-sdc-tt own-keepout
 
 # all of them by default; OWN_CHECK_LIST=NAME runs one (handoff-sdc-tt too), in any release's own-checks target
-OWN_CHECK_LIST := slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout $(if $(PORT_REFERENCE),port-arrival)
+OWN_CHECK_LIST := slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout chip-read $(if $(PORT_REFERENCE),port-arrival)
 
 own-checks:
 	@failed=""; \
@@ -482,6 +483,76 @@ KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE = //p' flow/config.mk $(F
 
 own-keepout:
 	$(call own_run,tclsh scripts/keepout_check.tcl $(COMMITTED_VIEWS)/csi_engine.lef '$(FROZEN_CORE)' $(KEEPOUT_SIZE),$(OWN)/keepout.log)
+
+# Chip-level read of a release's committed views, with no layout of the block: a top routed to every pin of
+# the abstract with the monitor stand-in routed out of the keep-out, the bumps of the integration manual on
+# the straps, and the timing views in a top whose constraints come from the interface manual's port table,
+# at SS and FF in both modes. Each release's row in scripts/chip_releases.tsv gives its views and figures.
+CHIP_RELEASE := 1.0
+CHIP_RELEASES := 1.0 1.1 2.0 3.0 3.1
+CHIP_WORK := build/chip
+CHIP_STA := sta -no_init -no_splash -threads 1 -exit
+CHIP_LINES := '^(PASS|FAIL|route:|keepout:|supply:|placement:|chip_timing)'
+chip_field = $(shell awk -F'\t' '/^\#/ {next} !names {for (i = 1; i <= NF; i++) column[$$i] = i; names = 1; next} \
+	$$1 == "$(1)" {print $$column["$(2)"]}' scripts/chip_releases.tsv)
+
+# one step of the read: RELEASE, WORK, and the abstract, integration manual or port table where a test
+# puts a bad one in place of the committed
+chip_top = CHIP_LEF=$(or $(3),$(call chip_field,$(1),views)/csi_engine.lef) CHIP_KEEPOUT="$(call chip_field,$(1),keepout_um)" \
+	CHIP_WORK=$(2) $(route_top) scripts/chip_top.tcl > $(2)/top.log 2>&1
+chip_supply = CHIP_LEF=$(call chip_field,$(1),views)/csi_engine.lef CHIP_WORK=$(2) CHIP_DOC=$(or $(3),doc/integration.rst) \
+	CHIP_BUMP_TABLE="$(call chip_field,$(1),bump_table)" $(OWN_TCL) scripts/chip_supply.tcl > $(2)/supply.log 2>&1
+chip_timing = OWN_RELEASE=$(1) OWN_MODE=$(3) OWN_CORNER=$(4) OWN_WORK=$(2)/timing $(if $(5),OWN_PORT_TABLE=$(5)) \
+	$(CHIP_STA) scripts/chip_timing.tcl > $(2)/timing_$(3)_$(4).log 2>&1
+
+.PHONY: chip-read chip-read-selftest own-chip-read
+
+chip-read:
+	@failed=""; \
+	for release in $(CHIP_RELEASES); do \
+		$(MAKE) --no-print-directory chip-read-$$release || failed="$$failed $$release"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "chip-level read failed:$$failed"; exit 1; fi; \
+	echo "chip-level read passed: $(CHIP_RELEASES)"
+
+chip-read-%:
+	@rm -rf $(CHIP_WORK)/$* && mkdir -p $(CHIP_WORK)/$*/timing
+	@status=0; \
+	$(call chip_top,$*,$(CHIP_WORK)/$*) || status=1; \
+	$(call chip_supply,$*,$(CHIP_WORK)/$*) || status=1; \
+	for mode in func shift; do for corner in SS FF; do \
+		$(call chip_timing,$*,$(CHIP_WORK)/$*,$$mode,$$corner) || status=1; \
+	done; done; \
+	grep -h -E $(CHIP_LINES) $(CHIP_WORK)/$*/top.log $(CHIP_WORK)/$*/supply.log $(CHIP_WORK)/$*/timing_*.log; \
+	if [ $$status = 0 ]; then echo "PASS chip_read $*"; else echo "FAIL chip_read $*"; exit 1; fi
+
+own-chip-read:
+	$(MAKE) --no-print-directory chip-read-$(CHIP_RELEASE)
+
+# Each step of the read must fail on its bad input, on release 3.1: a pin moved 1 um into its obstruction, the
+# keep-out covered on M1 to M4 as the first abstract had it, a bump table with one VDD column on a VSS
+# strap, and a port table without m_rpt_tready.
+CHIP_SELFTEST := $(CHIP_WORK)/selftest
+
+define chip_expect_failure
+	@mkdir -p $(CHIP_SELFTEST)/$(1)/timing
+	@if $(2); then echo "FAIL chip_read_selftest: $(1) passed"; exit 1; fi
+	@grep -h -E '^FAIL' $(CHIP_SELFTEST)/$(1)/*.log | head -4
+	@echo "chip_read_selftest: $(1) failed, as it must"
+
+endef
+
+chip-read-selftest:
+	rm -rf $(CHIP_SELFTEST) && mkdir -p $(CHIP_SELFTEST)
+	python3 scripts/chip_bad_abstracts.py $(call chip_field,3.1,views)/csi_engine.lef $(CHIP_SELFTEST)
+	grep -v '^   m_rpt_tready ' doc/interface.rst > $(CHIP_SELFTEST)/ports_without_m_rpt_tready.rst
+	$(call chip_expect_failure,pin_inward,$(call chip_top,3.1,$(CHIP_SELFTEST)/pin_inward,$(CHIP_SELFTEST)/pin_inward.lef))
+	$(call chip_expect_failure,square_covered,$(call chip_top,3.1,$(CHIP_SELFTEST)/square_covered,$(CHIP_SELFTEST)/square_covered.lef))
+	@mkdir -p $(CHIP_SELFTEST)/bump_off_strap && $(call chip_top,3.1,$(CHIP_SELFTEST)/bump_off_strap)
+	$(call chip_expect_failure,bump_off_strap,$(call chip_supply,3.1,$(CHIP_SELFTEST)/bump_off_strap,tests/cases/monitor/bump_off_strap.rst))
+	$(call chip_expect_failure,unconstrained_port,$(call chip_timing,3.1,$(CHIP_SELFTEST)/unconstrained_port,func,SS,$(CHIP_SELFTEST)/ports_without_m_rpt_tready.rst))
+	$(MAKE) --no-print-directory chip-read-3.1
+	@echo "PASS chip_read_selftest: each step failed on its bad input and release 3.1 passes again"
 
 # Release 3.1 keeps release 3.0's block pins, and the mean clock arrival at its port registers (the
 # flip-flops on the paths of the functional ports) within PORT_LIMIT_PS of release 3.0's at each corner.

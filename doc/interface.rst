@@ -36,46 +36,50 @@ Ports
 
 .. table:: Ports
 
-   =====================  =====  =====  ========  ======  ===========================
-   port                   dir    width  clock     edge    function
-   =====================  =====  =====  ========  ======  ===========================
-   clk                    in     1                south   core clock
-   rst_n                  in     1      clk       south   core reset, active low
-   axil_clk               in     1                south   register clock, clk / 2
-   axil_rst_n             in     1      axil_clk  south   register reset, active low
-   s_chan_tdata           in     96     clk       west    four samples, antenna a in
-                                                          bits 24a+23:24a, I in the
-                                                          upper 12 bits
-   s_chan_tuser           in     2      clk       west    bit 0 point, bit 1 pair start
-   s_chan_tlast           in     1      clk       west    last beat of a point
-   s_chan_tvalid          in     1      clk       west
-   s_chan_tready          out    1      clk       west
-   m_rpt_tdata            out    64     clk       east    report beat
-   m_rpt_tlast            out    1      clk       east    last beat of a report
-   m_rpt_tvalid           out    1      clk       east
-   m_rpt_tready           in     1      clk       east
-   s_axil_awaddr          in     8      axil_clk  south
-   s_axil_awvalid         in     1      axil_clk  south
-   s_axil_awready         out    1      axil_clk  south
-   s_axil_wdata           in     32     axil_clk  south
-   s_axil_wstrb           in     4      axil_clk  south
-   s_axil_wvalid          in     1      axil_clk  south
-   s_axil_wready          out    1      axil_clk  south
-   s_axil_bresp           out    2      axil_clk  south
-   s_axil_bvalid          out    1      axil_clk  south
-   s_axil_bready          in     1      axil_clk  south
-   s_axil_araddr          in     8      axil_clk  south
-   s_axil_arvalid         in     1      axil_clk  south
-   s_axil_arready         out    1      axil_clk  south
-   s_axil_rdata           out    32     axil_clk  south
-   s_axil_rresp           out    2      axil_clk  south
-   s_axil_rvalid          out    1      axil_clk  south
-   s_axil_rready          in     1      axil_clk  south
-   irq                    out    1      axil_clk  south   level interrupt
-   scan_en                in     1                north   scan shift enable
-   scan_in                in     16                north   chain inputs
-   scan_out               out    16                north   chain outputs
-   =====================  =====  =====  ========  ======  ===========================
+   =====================  =====  =====  ========  ======  ===================  ===========================
+   port                   dir    width  clock     edge    budget (ps)          function
+   =====================  =====  =====  ========  ======  ===================  ===========================
+   clk                    in     1                south                        core clock
+   rst_n                  in     1      clk       south   360                  core reset, active low
+   axil_clk               in     1                south                        register clock, clk / 2
+   axil_rst_n             in     1      axil_clk  south   990                  register reset, active low
+   s_chan_tdata           in     96     clk       west    360                  four samples, antenna a in
+                                                                               bits 24a+23:24a, I in the
+                                                                               upper 12 bits
+   s_chan_tuser           in     2      clk       west    360                  bit 0 point, bit 1 pair start
+   s_chan_tlast           in     1      clk       west    360                  last beat of a point
+   s_chan_tvalid          in     1      clk       west    360
+   s_chan_tready          out    1      clk       west    360
+   m_rpt_tdata            out    64     clk       east    405                  report beat
+   m_rpt_tlast            out    1      clk       east    405                  last beat of a report
+   m_rpt_tvalid           out    1      clk       east    405
+   m_rpt_tready           in     1      clk       east    405
+   s_axil_awaddr          in     8      axil_clk  south   990
+   s_axil_awvalid         in     1      axil_clk  south   990
+   s_axil_awready         out    1      axil_clk  south   990
+   s_axil_wdata           in     32     axil_clk  south   990
+   s_axil_wstrb           in     4      axil_clk  south   990
+   s_axil_wvalid          in     1      axil_clk  south   990
+   s_axil_wready          out    1      axil_clk  south   990
+   s_axil_bresp           out    2      axil_clk  south   990
+   s_axil_bvalid          out    1      axil_clk  south   990
+   s_axil_bready          in     1      axil_clk  south   990
+   s_axil_araddr          in     8      axil_clk  south   990
+   s_axil_arvalid         in     1      axil_clk  south   990
+   s_axil_arready         out    1      axil_clk  south   990
+   s_axil_rdata           out    32     axil_clk  south   990
+   s_axil_rresp           out    2      axil_clk  south   990
+   s_axil_rvalid          out    1      axil_clk  south   990
+   s_axil_rready          in     1      axil_clk  south   990
+   irq                    out    1      axil_clk  south   990                  level interrupt
+   scan_en                in     1                north   not timed            scan shift enable
+   scan_in                in     16     clk       north   452 at 1,105.92 MHz  chain inputs
+                                                          407 at 1,228.80 MHz
+                                                          2,000 in shift
+   scan_out               out    16     clk       north   452 at 1,105.92 MHz  chain outputs
+                                                          407 at 1,228.80 MHz
+                                                          2,000 in shift
+   =====================  =====  =====  ========  ======  ===================  ===========================
 
 Every input is captured in a register next to its pin, and every output comes
 from a register next to its pin, ANDed with the registered reset flag where it

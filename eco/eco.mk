@@ -23,7 +23,7 @@ ECO_OVERRIDES = ECO_BASE_RTL="$(ECO_BASE_RTL)" ECO_BASE_NETLIST=$(ECO_BASE_NETLI
 	CONFIG=$(ECO_CONFIG) RTL="$(ECO_RTL)" NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO)/synth \
 	FLOW_WORK=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) OWN=$(ECO)/own BENCH_LIST=$(ECO)/bench.f \
 	BENCH_FILE=$(ECO_SRC)/tb/csi_engine_tb.sv BENCH_ARGS=+cases=$(ECO_SRC)/tests/cases \
-	COMMITTED_VIEWS=views/release_1_1 RESET_X_ARGS=+id=43534902
+	COMMITTED_VIEWS=views/release_1_1 RESET_X_ARGS=+id=43534902 CHIP_RELEASE=1.1
 
 # The targets below are defined where make builds release 1.1 from release 1.0, not in the runs of the
 # release 1.0 targets under ECO_OVERRIDES, which would take them as rules of their own files.

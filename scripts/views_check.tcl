@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load_design.tcl]
+source [file join [file dirname [info script]] block_top.tcl]
 
 set ::views_mode $::env(OWN_MODE)
 set ::views_period $::env(OWN_PERIOD_PS)
@@ -34,15 +35,7 @@ if {$side eq "flat"} {
         lappend names $name
         lappend declarations "  $direction $range$name;"
     }
-    set top $::env(OWN_WORK)/top_${::views_mode}_$corner.v
-    set file [open $top w]
-    puts $file "module top ([join $names {, }]);"
-    puts $file [join $declarations \n]
-    puts $file "  csi_engine block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
-    puts $file "endmodule"
-    close $file
-    read_verilog $top
-    link_design top
+    link_block_top $::env(OWN_WORK)/top_${::views_mode}_$corner.v block $names $declarations
 }
 read_sdc [file join [file dirname [info script]] views_ports.sdc]
 
