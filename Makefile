@@ -521,7 +521,7 @@ chip-read-%:
 	$(call chip_top,$*,$(CHIP_WORK)/$*) || status=1; \
 	$(call chip_supply,$*,$(CHIP_WORK)/$*) || status=1; \
 	for mode in func shift; do for corner in SS FF; do \
-		$(call chip_timing,$*,$(CHIP_WORK)/$*,$$mode,$$corner) || status=1; \
+		$(call chip_timing,$*,$(CHIP_WORK)/$*,$${mode},$${corner}) || status=1; \
 	done; done; \
 	grep -h -E $(CHIP_LINES) $(CHIP_WORK)/$*/top.log $(CHIP_WORK)/$*/supply.log $(CHIP_WORK)/$*/timing_*.log; \
 	if [ $$status = 0 ]; then echo "PASS chip_read $*"; else echo "FAIL chip_read $*"; exit 1; fi
