@@ -364,3 +364,52 @@ command's help pages on what it measures.
      - hold at FF at least +5 ps
      - sign-off hold at FF; the closure record
      - covered: hold at FF in the sign-off of run lp3, with the repair's margin at 7 ps
+
+Release 3.1.1
+=============
+
+The plan of the hand-off reissue was read by a reviewer with the
+requirements, the plan section and the landed views, constraints and
+records, who ran nothing.
+
+.. list-table:: Findings on release 3.1.1 and their cover
+   :header-rows: 1
+   :widths: 4 30 8 30 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - H1
+     - the abstract covers every signal pin with a whole-die obstruction on the pin's own layer, so a router may find no access point
+     - serious
+     - if the read shows it, cut each pin and a track around it out of the obstruction behind a views setting and reissue every abstract with the fault
+     - the chip-level read on all five releases' abstracts, before and after
+     - covered: the read routed every pin of all five abstracts with no violation, overflow or open, and OpenROAD's router found an access point for each pin (run chipread1); no fault, so no abstract was reissued; a one-track cut made both routers fail, two tracks passed (``runs/release_3_1_1.rst``)
+   * - H2
+     - the hand-off constraints count from an internal register and derate the SRAM cells, so a top cannot read them, and 18 ports have no arc in the views
+     - serious
+     - the read writes the top's constraints from the port table with the release's reference arrival per corner, a 5% instance derate and the specified uncertainty, and names the ports without arcs with their reason
+     - the chip-level read's timing at SS and FF in both modes
+     - covered: all five releases pass at SS and FF in both modes, 284 of 302 ports timed, the 18 named ports the only ones without arcs; fails on a port table without ``m_rpt_tready`` (run chipread1, ``make chip-read-selftest``)
+   * - H3
+     - VDD and VSS are M9 straps under whole-die M8 and M9 obstructions, so a top grid over the block shorts or leaves the supply open
+     - serious
+     - every bump of the release's table lands on a strap of its own net, and any top grid stays outside the block
+     - the chip-level read's supply step; seen to fail on a bump moved off its strap
+     - covered: 16 of 16 bumps (14 of 14 in release 2.0) on their own net's straps, the top's ring outside the block, in all five releases; fails on the bump table with a VDD column on a VSS strap (run chipread1)
+   * - H4
+     - no top net comes near the northeast square, so an abstract that covered it would pass
+     - serious
+     - a monitor stand-in in tests/cases placed in the square and routed to the north and east die edges on M1 to M4
+     - the read on release 3.1's abstract, and seen to fail on route4's
+     - covered: the stand-in routes clean in all five releases; fails on release 3.1's abstract with M1 to M4 covered, and on release 1.0's first abstract (run chipread1)
+   * - H5
+     - a reissued view cannot stand on release 3.1's earlier verdict, since ``[[rebuilt]]`` compares the committed files
+     - serious
+     - each release with reissued views signed off again on them at the release bars in the one ``make signoff``, and the README names each reissued view with its commit
+     - the make signoff of all five, its verdict per release
+     - covered: run release10, one ``make signoff`` of commit 740804c from a fresh clone, 103 min 37 s, exit 0, SIGNOFF PASS at the release bars for all five on the reissued views with ``rebuilt`` passed, DEFs equal to release9, check3 and lp3; the README names the reissued views and commit e0ecd5b
+

@@ -11,8 +11,8 @@ around it must provide and what it can expect at the block's pins. Ports,
 streams and registers are specified in ``doc/interface.rst``, and the
 floorplan and clocking in ``doc/plan.rst``. Figures come from the routed
 layout of run route5 (``runs/route5.rst``) unless a table names another run.
-The sections Release 1.1, Release 2.0 and Release 3.0 give what differs in
-those releases; the rest holds for all four.
+The sections Release 1.1 to Release 3.1.1 give what differs in those
+releases; the rest holds for all of them.
 
 Release 1.1
 ===========
@@ -264,6 +264,103 @@ draws less current, so its share of the chip's IR drop falls (the sign-off's
 figures of run lp3 are in ``runs/fast_lp.rst``). Scan keeps sixteen chains of
 426 to 427 flip-flops, but the order within each chain differs (the chain
 order file of the hand-off set).
+
+Release 3.1.1
+=============
+
+Release 3.1.1 is release 3.1's layout, byte for byte, with its hand-off set
+reissued. The timing views of every release were written again from the
+release's unchanged layout (commit e0ecd5b), because the view writer had
+taken the inputs of a gate that carry one signal as switching together,
+which made a port that reaches one gate on two pins ask up to 4.73 ps more
+hold than the flat block (``m_rpt_tready`` in release 3.1's shift views,
+``s_chan_tvalid`` by up to 1.31 ps in the others). A chip must take the
+reissued views of ``views/``, ``views/release_1_1/``, ``views/compact/``,
+``views/fast/`` and ``views/fast_lp/``. The abstracts, netlists, DEF,
+parasitics, GDS, hand-off constraints, power tables and scan orders are
+unchanged. Every release's views now match the flat block within 1.08 ps
+at every port (run views1), and the chip-level read of the next section
+passes on all five.
+
+Reading the views at chip level
+===============================
+
+The block enters a chip as a macro from its abstract and timing views
+alone. ``make chip-read`` reads each release's committed views that way,
+in a top with room around the block, and what it needs is listed here.
+
+.. table:: What a chip reads
+
+   ======================  =============================================================
+   item                    what the chip takes
+   ======================  =============================================================
+   abstract                ``csi_engine.lef`` of the release's views folder, CLASS
+                           BLOCK, placed in R0 on the site grid
+   timing                  ``csi_engine_MODE_CORNER.lib`` (``csi_engine_CORNER.lib`` in
+                           the functional mode), one corner a session
+   signal pins             M4 on the west and east edges, M5 on the north and south
+                           edges, each 0.024 x 0.084 um at the block's edge, reached from
+                           outside the block on its own layer
+   supply                  the M9 straps of VDD and VSS, reached only through the bumps
+                           of the release's table; no chip grid over the block
+   keep-out                M1 to M4 and the implants open from the square's lower left
+                           corner to the block's northeast corner for the monitor
+   top constraints         from the Ports table of ``doc/interface.rst`` and the
+                           release's clock arrival (Clocks and each release's section)
+   ======================  =============================================================
+
+The abstract obstructs every layer that the block uses over the whole die,
+the pin's own layer included. Both the project's router and OpenROAD's
+reached every signal pin through that obstruction from the block's edge
+with a straight wire on the pin's layer, with no violation, so a chip
+route that enters each pin along its track needs nothing more. Cutting the
+pins out of the obstruction is not needed, and a cut of one track left
+strips that both routers broke.
+
+The bumps land on the straps as the Power section and the release sections
+give them. The read checks every bump of the table against the abstract's
+straps along the centre line of a 16 um pad, and keeps its own supply
+wiring, a ring on M8 and M9, outside the block. A chip supply grid must
+stay outside the block as well, since the abstract obstructs M8 and M9 over
+the whole die.
+
+A monitor placed in the northeast corner of the keep-out square, with pins
+on M1 to M4 on its north and east sides, is reached from the die's north
+and east edges through the open strips. The read routes a 22.68 x 21.60 um
+stand-in there (``tests/cases/monitor``) with no violation in any release.
+
+A chip times the block's ports against its own clocks. The read writes the
+top's constraints from the Ports table: each input is given its budget after
+the clock arrival that the release's budgets count from, and each output
+its budget before the next edge less that arrival, at each corner, with
+27 ps of setup and 8 ps of hold uncertainty, the 0.95 and 1.05 derate on
+the block's cell delays and ``scan_en`` held at 0 or 1. The views give no
+arc to 18 ports, which a chip timer reports as unconstrained:
+``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:24]`` and
+``s_axil_wstrb[3]``, which the block does not read, ``s_axil_bresp[1:0]``
+and ``s_axil_rresp[1:0]``, which are tied low, and ``scan_en``, which each
+mode holds constant.
+
+.. table:: What the read found, run chipread1
+
+   =======  ===============================  ==============  ==========================
+   release  route (304 + 8 nets, M1 to M7)   bumps           worst slack, SS / FF
+   =======  ===============================  ==============  ==========================
+   1.0      clean, 6,536 um                  16 on straps    setup 71.7, hold 5.2 ps
+   1.1      clean, 6,536 um                  16 on straps    setup 56.7, hold 5.4 ps
+   2.0      clean, 6,550 um                  14 on straps    setup 82.7, hold 16.4 ps
+   3.0      clean, 6,537 um                  16 on straps    setup 62.8, hold 6.7 ps
+   3.1      clean, 6,537 um                  16 on straps    setup 48.5, hold 10.1 ps
+   =======  ===============================  ==============  ==========================
+
+Setup is the worst at SS and hold at FF, both modes alike. The read counts
+the budgets from the mean arrival, taken midway between early and late, as
+this manual gives it. The hand-off constraints count instead from one
+reference register's late arrival for setup and its early arrival for hold.
+On release 3.1 at SS they give ``m_rpt_tvalid`` 69.75 ps of setup where the
+read gives 48.51 ps, and they read the inputs about as much more strictly,
+so the read's output figures are the more conservative ones (run
+chipread1).
 
 Hand-off set
 ============
@@ -600,7 +697,8 @@ derate for that instance, and not with ``-cell_check``. Without it, the chip
 reads the block's late delays 5% short and its early delays 5% long. With it,
 a top that holds only the block gives every port the slack of the flat routed
 block to within 1.27 ps at SS, TT and FF in both modes (``make own-views``,
-run route5).
+run route5), and the views reissued in release 3.1.1 to within 0.86 ps
+(run views1).
 
 Each output pin has two clock-to-output groups. The group with ``sdf_cond :
 "1'b1"`` holds the early delays and the other the late ones. Only OpenSTA has
@@ -648,9 +746,11 @@ flat in OpenSTA must do the same.
 Not checked at chip level
 =========================
 
-* No chip-level top has read the abstract, the views or the constraints. The
-  own checks read them in a top that holds only the block, each view in a
-  session of its own corner, not as a multi-corner set.
+* The chip-level read is the project's own top, routed with the project's
+  router and timed in OpenSTA at SS and FF, with no standard cells around
+  the block, no top-level wire parasitics and a ring in place of a chip
+  supply grid. No chip team's flow has read the views, and the hand-off
+  constraints are read only around the block alone.
 * Capture in scan test, the change of ``scan_en``, and the test coverage of
   the chains are not timed or simulated. The shift mode is timed and
   simulated for shift only.

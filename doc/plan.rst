@@ -1125,3 +1125,41 @@ smaller and fewer and switch less capacitance (internal power 3.10 to 1.96 mW,
 switching 4.43 to 3.87 mW), and the rest in the clock network (0.55 mW). The
 flip-flops are the same cells with the same activity. Later ECOs keep their margin of setup (+10 ps) and
 hold (+5 ps) and the block keeps 0.8 mW of power under its goal.
+
+Release 3.1.1
+=============
+
+Release 3.1.1 is release 3.1's layout, byte for byte, with its hand-off set
+reissued. The RTL, constraints, layout settings and locked limits of all five
+releases stay, so every routed DEF is unchanged and the ID reads 0x43534903.
+Only the views and the settings of the view writer may change, and each
+release whose views change is signed off again on them.
+
+Three items stood open at release 3.1. Its shift views asked 2.27 ps (TT) and
+3.07 ps (FF) more hold at ``m_rpt_tready`` than the flat block, against the
+2 ps that the views are held to. No chip-level flow had read an abstract, so
+pin access from outside, the keep-out and the supply were read only by the
+block's own checks. And ``make signoff`` of all five releases had not run to
+its end in one invocation.
+
+.. table:: Release 3.1.1, what changes
+
+   ========================  ================================================================
+   item                      release 3.1.1
+   ========================  ================================================================
+   shift view                mended at its cause, the view writer's timing of gate inputs
+                             that carry one signal (``VIEW_SEPARATE_INPUTS``); the other
+                             releases' views change where the same cause shows in them
+   abstract                  mended only if the chip-level read shows a fault that the
+                             writer put into every release, behind a views setting
+   chip-level read           a top routed to every pin, the bumps on their straps, the
+                             keep-out proven open by a monitor stand-in, and the views
+                             timed at SS and FF from the interface manual's port table
+   sign-off                  each release with reissued views signed off again on them,
+                             all five in one ``make signoff`` from a fresh clone
+   ========================  ================================================================
+
+The timing views of all five releases showed the cause, so all thirty were
+reissued. The chip-level read found no fault in any abstract, so the abstract
+writer and the abstracts stay as they were (``doc/verification.rst``,
+Release 3.1.1; ``runs/release_3_1_1.rst``).

@@ -2,15 +2,17 @@
 Welshite-CSI engine: the project's checks
 ==========================================
 
-The engine is signed off by the ``signoff`` command together with nine checks
-of its own, and release 3.1 with a tenth (Release 3.1, below). They cover the targets of the specification that the command does
-not measure: the SLVT share, clock gating, idle and partial-load power, the
-clock tree, the scan chains, the state of the control outputs after reset, and
-the timing views, constraints and abstract that go to the chip.
+The engine is signed off by the ``signoff`` command together with ten checks
+of its own, and release 3.1 with an eleventh (Release 3.1, below). They cover
+the targets of the specification that the command does not measure: the SLVT
+share, clock gating, idle and partial-load power, the clock tree, the scan
+chains, the state of the control outputs after reset, and the timing views,
+constraints and abstract that go to the chip, which the chip-level read also
+reads as a chip's flow would.
 Each check is a script under ``scripts/`` with a make target of its own, and
 prints its figure and one ``PASS`` or ``FAIL`` line against its limit. A check
 that cannot read its input, or finds nothing to judge, fails. ``make
-own-checks`` runs all nine and fails when any of them fails.
+own-checks`` runs all ten and fails when any of them fails.
 
 The checks read the routed layout (``6_final.def`` and ``6_final.v``) when it
 exists, and the placed one (``3_place.def`` and ``3_place.v``) otherwise.
@@ -49,6 +51,10 @@ else in the copies differs.
                                                                                           port
    keep-out           ``own-keepout``         ``keepout_check.tcl``                       square open on M1 to M4
                                                                                           in the abstract
+   chip-level read    ``own-chip-read``,      ``chip_top.tcl``, ``chip_supply.tcl``,      every pin routed, every
+                      ``chip-read``           ``chip_timing.tcl``,                        bump on its strap, no
+                                              ``chip_constraints.py``                     violated or
+                                                                                          unconstrained path
    =================  ======================  ==========================================  ======================
 
 SLVT share
@@ -190,6 +196,65 @@ Keep-out
 obstruction on M1 to M4 or on one of the six implant layers covers the 25 um
 square in the northeast corner of the frozen core, or when a routing layer
 from M1 to M9 has no obstruction at all.
+
+Chip-level read
+===============
+
+The chip-level read takes a release's committed abstract and timing views
+and nothing of its layout. ``make chip-read`` runs it for all five releases,
+``make chip-read-RELEASE`` for one, and each release's own checks run it for
+that release (``own-chip-read``). Its figures per release are in
+``scripts/chip_releases.tsv``: the views folder, the clock period, the clock
+arrival that the port budgets count from at SS, TT and FF, the keep-out
+square and the bump table. The read writes everything under
+``build/chip/RELEASE``.
+
+``chip_top.tcl`` builds a top with one instance of the block, placed fixed
+on the site grid with about 20 um of room on every side, and wires each
+signal port to a top pin on the die edge of the same side, on the pin's
+layer and at its coordinate along the edge. The monitor stand-in of
+``tests/cases/monitor`` goes into the northeast corner of the keep-out
+square, which comes from the release's row and not from the abstract, and
+each of its eight pins (two on each of M1 to M4) gets a top pin on the north
+or east die edge. The top's only supply wiring is a VDD and a VSS ring on M8
+and M9, 4 um outside the block. The router routes the signals on M1 to M7
+with at most ten detailed passes. The step fails on a global-route overflow,
+a pin without an access point (as OpenROAD's detailed router names it), any
+violation that the detailed router leaves, and an open, found from the
+routed wire's shapes joined against the pin shapes of each net. The
+keep-out part fails on a violation at the monitor or on its nets, an open
+monitor net, or an obstruction of the abstract on M1 to M4 that reaches
+into the square.
+
+``chip_supply.tcl`` reads the routed top and the release's bump table from
+``doc/integration.rst``. Every bump must lie on an M9 strap of its own net
+of the abstract, along the centre line of its 16 um pad, and on no strap of
+the other net, and no supply shape of the top may overlap the block. An
+unread table, or a table that is missing or found twice, fails.
+
+``chip_timing.tcl`` times one view in OpenSTA, in a session for each mode
+at SS and FF. The top's constraints come from ``chip_constraints.py``,
+which reads the Ports table of ``doc/interface.rst``: the clocks at the
+release's periods (5 ns on both in shift), propagated, with 27 ps of setup
+and 8 ps of hold uncertainty and 37 and 18 ps between the clocks, each
+input at the reference arrival plus its budget (late) and the reference
+arrival (early), each output at its budget less the reference arrival
+(late) and the negative reference arrival (early), 4 fF on each output, no
+driving cell, ``scan_en`` held at 0 or 1, and a derate of 0.95 and 1.05 on
+the block's cell delays. The step fails on any violated path, on an
+unconstrained port or endpoint, and on any change to the set of ports that
+the view gives no arc: ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``,
+``s_axil_wdata[31:24]`` and ``s_axil_wstrb[3]`` (not read inside the
+block), ``s_axil_bresp[1:0]`` and ``s_axil_rresp[1:0]`` (tied low) and
+``scan_en`` (held by case analysis), 18 ports.
+
+``make chip-read-selftest`` runs each step on a bad input made from release
+3.1's committed files and passes only when each fails, then reads release
+3.1 again: a copy of the abstract with ``m_rpt_tready`` moved 1 um into the
+die, a copy with one rectangle over the whole die on M1 to M4 as the first
+abstract had it, the bump table of ``tests/cases/monitor/bump_off_strap.rst``
+with the first VDD column on a VSS strap, and a copy of the port table
+without ``m_rpt_tready``. CI runs it.
 
 Results
 =======
@@ -566,15 +631,72 @@ misscoped activity file.
                            of 49 +- 1%, the rest as release 3.0
    ======================  ==============================================  =================================
 
-The timing views of the shift mode miss the flat block at TT and FF at one
-port, ``m_rpt_tready``, whose hold check goes through an input buffer, an
-HB1xp67 delay cell of the hold repair and two gates into the data pin of
-``u_report_tx.sent_first_q``. The view's hold table for the port, read at the
-check's slews, comes out 2.27 ps (TT) and 3.07 ps (FF) more pessimistic
-than the flat timing; the functional mode agrees within 0.51 ps, and shift
-mode does not select the data pin. The miss stands open: the views are
-pessimistic there, so a chip that times with them is safe, but the check's
-limit is not met.
+The timing views of the shift mode, as handed off with release 3.1, missed
+the flat block at TT and FF at one port, ``m_rpt_tready``, by 2.27 and
+3.07 ps on the pessimistic side. Release 3.1.1 found the cause and reissued
+the views (below).
+
+Release 3.1.1
+=============
+
+Release 3.1.1 reissues the timing views of all five releases from their
+unchanged layouts and adds the chip-level read. The shift views of release
+3.1 asked 4.73 ps more hold at TT for a rising ``m_rpt_tready`` than the
+flat block, at every slew of the table. The port reaches the OAI22 before
+``u_report_tx.tvalid_q`` on B1, through its input buffer, and on A2,
+through an OAI321, and its early path runs on through two delay cells of
+the hold repair (HB2xp67, HB1xp67) into the flip-flop's data pin. The
+router's timer, which writes the views, takes the inputs of a gate that
+carry one signal as switching together, which in the writer shortened the
+path through B1. Reading the kit's clock gates without their enable
+condition did not move the figure, and neither did the slew at which the
+check reads the table, since the offset was the same at every index point.
+With the hold chain or the B1 arc disabled, the writer and the flat block
+agreed, and with the inputs timed one by one (``VIEW_SEPARATE_INPUTS=1``,
+``tools/README.rst``) the view gives the flat block's 143.76 ps. The same
+cause moved ``s_chan_tvalid`` and ``m_rpt_tready`` in the other releases by
+up to 1.31 ps, so all thirty timing views were reissued (commit e0ecd5b). The
+abstracts did not change.
+
+.. table:: Timing views against the flat block after the reissue, largest gap at SS, TT and FF, ps (run views1)
+
+   =======  ==================  ==================  ==================
+   release  SS                  TT                  FF
+   =======  ==================  ==================  ==================
+   1.0      0.86                0.61                0.36
+   1.1      0.86                0.62                0.36
+   2.0      0.54                1.08                0.29
+   3.0      0.81                0.54                0.42
+   3.1      0.68                0.51                0.36
+   =======  ==================  ==================  ==================
+
+Each figure holds for both modes. Before the reissue the largest gaps were
+1.27 ps (1.0), 1.31 ps (1.1 and 2.0), 0.82 ps (3.0) and 3.07 ps (3.1).
+
+.. table:: Chip-level read of the committed views, run chipread1
+
+   =======  =====================  =========  ==========  ================  ===========  ======
+   release  route: violations,     bumps on   setup SS,   hold SS / FF,     ports timed  result
+            overflow, opens        own strap  func (ps)   both modes (ps)
+   =======  =====================  =========  ==========  ================  ===========  ======
+   1.0      0, 0, 0                16 of 16   71.73       15.63 / 5.16      284 of 302   PASS
+   1.1      0, 0, 0                16 of 16   56.69       15.95 / 5.40      284 of 302   PASS
+   2.0      0, 0, 0                14 of 14   82.69       33.44 / 16.43     284 of 302   PASS
+   3.0      0, 0, 0                16 of 16   62.75       17.77 / 6.70      284 of 302   PASS
+   3.1      0, 0, 0                16 of 16   48.51       20.28 / 10.11     284 of 302   PASS
+   =======  =====================  =========  ==========  ================  ===========  ======
+
+The router reached all 304 signal pins of each abstract and the monitor
+stand-in's eight, so the abstracts' whole-die obstruction on each pin's
+layer does not keep a router from the pins, and the abstract writer was left
+as it is. A trial that cut each pin and one track around it out of the
+obstruction made both routers fail on release 3.1's abstract, and two
+tracks passed (``runs/release_3_1_1.rst``). The selftest saw the route step
+fail on the moved pin (overflow 2, three violations), the keep-out step on
+the covered square (36 violations at the monitor, the M1 to M4
+obstructions over the square), the supply step on the bump off its strap,
+and the timing step on the missing port. In shift, setup keeps at least
+2,719 ps in every release.
 
 Not covered
 ===========
@@ -599,8 +721,13 @@ Not covered
   own file. The comparison is made with the project's constraints in
   OpenSTA, the timer that wrote release 3.0's files, so it cannot show how
   another timer breaks a tie between registers at the mean arrival.
-* The keep-out check reads the abstract, not a monitor placed in the
-  square.
+* The keep-out check reads the abstract. The chip-level read places and
+  routes a stand-in of the monitor in the square, not its real layout, and
+  checks no DRC beyond the router's own.
+* The chip-level read routes with the project's router, times SS and FF
+  without top-level wire parasitics, and names a missing access point only
+  in OpenROAD's wording; the project's router reports such a pin as a
+  routing violation.
 * The unit activity checks count reciprocal square roots, entry clocks and
   operand loads in each slot, not the cycle of each within the slot.
 * The reset check applies both resets together from X. Each reset alone, in

@@ -4,41 +4,44 @@ Runs
 
 .. table:: Runs
 
-   ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
-   run       state           stage reached  WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  core (um2)  cells
-   ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
-   place1    not recorded    global place   -11.9     -23.3     n/a        n/a       n/a  17,170      42,500
-   place2    not recorded    detail place   +8.6      0         -12.7      n/a       n/a  17,170      44,148
-   route1    not recorded    sign-off       +26.9     0         +6.6       0         0    17,426      51,906
-   route2    commit ad312f6  sign-off PASS  +21.1     0         +4.6       0         0    17,449      51,265
-   route3    commit d5493be  sign-off PASS  +21.1     0         +4.6       0         0    17,449      51,265
-   route4    commit 9ae8b5f  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
-   route5    commit 0d5c7bb  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
-   release1  commit a16f8bc  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
-   release2  commit 7c6858f  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
-   eco1      commit 8fd9b06  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
-   release3  commit c31e1ae  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
-   compact0  not recorded    global route   +11.2     0         n/a        0         n/a  15,372      n/a
-   compact1  not recorded    global route   +9.8      0         n/a        1         n/a  15,372      n/a
-   compact2  commit 8e5c2bf  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
-   check1    commit 42f9ef9  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
-   release4  commit 932c48b  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
-   release5  commit 1acbae5  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
-   fast0     commit 87cbee0  global route   +12.5     0         n/a        0         n/a  17,449      n/a
-   fast1     commit 87cbee0  sign-off PASS  +21.1     0         +6.6       0         0    17,449      53,021
-   check2    commit 87cbee0  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
-   release6  commit 84d0f18  release PASS   +21.1     0         +6.6       0         0    17,449      53,021
-   release7  commit f331bd5  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
-   trial     commit 10eff3e  routed         +21.1     0         +6.6       0         0    17,449      53,021
-   x5        commit 10eff3e  routed         +20.8     0         +8.6       0         0    17,449      50,787
-   r1        commit 10eff3e  global route   +9.3      0         n/a        0         n/a  17,449      49,532
-   lp1       commit 10eff3e  routed         +17.1     0         +8.6       0         0    17,449      48,863
-   lp2       commit 10eff3e  routed         n/a       n/a       n/a        0         0    17,449      n/a
-   lp3       commit 337e883  sign-off PASS  +22.4     0         +7.2       0         0    17,449      48,878
-   check3    commit 337e883  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
-   release8  commit f08790a  out of memory  n/a       n/a       n/a        n/a       n/a  17,449      n/a
-   release9  commit b18c1f0  release PASS   +22.4     0         +7.2       0         0    17,449      48,878
-   ========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
+   =========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
+   run        state           stage reached  WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  core (um2)  cells
+   =========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
+   place1     not recorded    global place   -11.9     -23.3     n/a        n/a       n/a  17,170      42,500
+   place2     not recorded    detail place   +8.6      0         -12.7      n/a       n/a  17,170      44,148
+   route1     not recorded    sign-off       +26.9     0         +6.6       0         0    17,426      51,906
+   route2     commit ad312f6  sign-off PASS  +21.1     0         +4.6       0         0    17,449      51,265
+   route3     commit d5493be  sign-off PASS  +21.1     0         +4.6       0         0    17,449      51,265
+   route4     commit 9ae8b5f  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
+   route5     commit 0d5c7bb  sign-off PASS  +21.1     0         +8.7       0         0    17,449      51,265
+   release1   commit a16f8bc  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
+   release2   commit 7c6858f  release PASS   +21.1     0         +8.7       0         0    17,449      51,265
+   eco1       commit 8fd9b06  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
+   release3   commit c31e1ae  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
+   compact0   not recorded    global route   +11.2     0         n/a        0         n/a  15,372      n/a
+   compact1   not recorded    global route   +9.8      0         n/a        1         n/a  15,372      n/a
+   compact2   commit 8e5c2bf  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
+   check1     commit 42f9ef9  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release4   commit 932c48b  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
+   release5   commit 1acbae5  release PASS   +21.2     0         +9.2       0         0    15,372      51,576
+   fast0      commit 87cbee0  global route   +12.5     0         n/a        0         n/a  17,449      n/a
+   fast1      commit 87cbee0  sign-off PASS  +21.1     0         +6.6       0         0    17,449      53,021
+   check2     commit 87cbee0  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release6   commit 84d0f18  release PASS   +21.1     0         +6.6       0         0    17,449      53,021
+   release7   commit f331bd5  release PASS   +22.1     0         +9.3       0         0    17,449      52,021
+   trial      commit 10eff3e  routed         +21.1     0         +6.6       0         0    17,449      53,021
+   x5         commit 10eff3e  routed         +20.8     0         +8.6       0         0    17,449      50,787
+   r1         commit 10eff3e  global route   +9.3      0         n/a        0         n/a  17,449      49,532
+   lp1        commit 10eff3e  routed         +17.1     0         +8.6       0         0    17,449      48,863
+   lp2        commit 10eff3e  routed         n/a       n/a       n/a        0         0    17,449      n/a
+   lp3        commit 337e883  sign-off PASS  +22.4     0         +7.2       0         0    17,449      48,878
+   check3     commit 337e883  routed         n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release8   commit f08790a  out of memory  n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release9   commit b18c1f0  release PASS   +22.4     0         +7.2       0         0    17,449      48,878
+   views1     commit e0ecd5b  views          n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   chipread1  commit 740804c  chip read      n/a       n/a       n/a        0         0    n/a         n/a
+   release10  commit 740804c  release PASS   +22.4     0         +7.2       0         0    17,449      48,878
+   =========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
 figure with extracted parasitics. Hold is the worst corner (FF). See
@@ -85,7 +88,13 @@ scripts byte for byte. Release8 rebuilt all five releases from one fresh
 clone in one ``make signoff`` and ran out of memory with four whole
 sign-offs at once; release9 repeated it with the sign-offs one at a time
 and passed releases 1.0, 2.0, 3.0 and 3.1 at the release bars before this
-was written, with release 1.1 under way; its row gives release 3.1. WNS
+was written, with release 1.1 under way; its row gives release 3.1.
+``release_3_1_1.rst`` is release 3.1.1, the hand-off reissue: views1
+reissued the timing views of all five releases from their unchanged
+layouts, chipread1 read every release's committed views in a top of its own
+(its overflow and DRC columns are the top's routing, the same in all five),
+and release10 rebuilt and signed off all five releases in one ``make
+signoff`` to its end in 104 minutes; its row gives release 3.1. WNS
 and hold of x5 and lp1 are the sign-off's slack checks alone; at r1 WNS is
 the router's estimate at global route.
 
