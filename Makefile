@@ -310,7 +310,8 @@ unit:
 ci:
 	$(MAKE) --no-print-directory fast-tree
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-checks ci-flow fast-ci
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse compact-ci-flow fast-lp-ci
+	$(MAKE) --no-print-directory fast-lp-synth
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse compact-ci-flow fast-lp-ci fast-spare-ci
 
 ci-checks:
 	$(MAKE) --no-print-directory -j1 bench
@@ -329,13 +330,12 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 layout-check
 
 # All five releases: the sign-off and the own checks all run, and any failing fails the target.
-# SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, ECO_SIGNOFF_FLAGS=--record
-# those of 1.1, COMPACT_SIGNOFF_FLAGS=--record those of 2.0, FAST_SIGNOFF_FLAGS=--record those of 3.0 and
-# FAST_LP_SIGNOFF_FLAGS=--record those of 3.1. Releases 2.0, 3.0 and 3.1 need nothing of release 1.0's
-# layout, so they run beside releases 1.0 and 1.1, once the netlist and patched copies that they share
-# are built. Each stream holds a job slot from start to end, so with fewer slots than streams the chain of
-# releases 1.0 and 1.1, the longest, waits for one.
-SIGNOFF_JOBS := 4
+# SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, and ECO_, COMPACT_, FAST_,
+# FAST_LP_ and FAST_SPARE_SIGNOFF_FLAGS those of releases 1.1, 2.0, 3.0, 3.1 and 3.2. Releases 2.0 to 3.2
+# need nothing of release 1.0's layout, so they run beside releases 1.0 and 1.1, once the netlists and
+# patched copies that they share are built. Each stream holds a job slot from start to end, so with fewer
+# slots than streams the chain of releases 1.0 and 1.1, the longest, waits for one.
+SIGNOFF_JOBS := 5
 
 # A whole sign-off of one release needs up to about 12 GB, and four at once ran out of memory (run
 # release8), so the streams take turns at the whole sign-off and overlap in everything else.
@@ -343,8 +343,9 @@ whole_signoff = mkdir -p build && flock build/signoff.lock signoff run
 
 signoff:
 	$(MAKE) --no-print-directory eco-synth fast-tree
+	$(MAKE) --no-print-directory fast-lp-synth
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=recurse signoff-1.x compact-signoff-stream \
-		fast-signoff-stream fast-lp-signoff-stream
+		fast-signoff-stream fast-lp-signoff-stream fast-spare-signoff-stream
 
 signoff-1.x: route
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
@@ -359,13 +360,17 @@ fast-signoff-stream:
 fast-lp-signoff-stream:
 	$(MAKE) --no-print-directory fast-lp-signoff SIGNOFF_FLAGS="$(FAST_LP_SIGNOFF_FLAGS)"
 
+fast-spare-signoff-stream:
+	$(MAKE) --no-print-directory fast-spare-signoff SIGNOFF_FLAGS="$(FAST_SPARE_SIGNOFF_FLAGS)"
+
 signoff-1.0: route
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
 	status=0; $(whole_signoff) $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact build/fast build/fast_lp
+	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact build/fast build/fast_lp \
+		build/fast_spare
 
 # own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
 OWN := build/own
@@ -685,3 +690,6 @@ include fast/fast.mk
 
 # release 3.1
 include fast_lp/fast_lp.mk
+
+# release 3.2
+include fast_spare/fast_spare.mk

@@ -27,6 +27,7 @@ foreach line [split $messages "\n"] {
     if {[regexp {^([^ ]+)/([^ /]+)$} $line -> inst_name pin_name]} {
         set inst [$block findInst $inst_name]
         if {$inst ne "NULL" && $pin_name eq "SI" && [[$inst findITerm SI] getNet] eq "NULL"} continue
+        if {[info exists ::env(CHECK_UNCLOCKED_SPARES)] && [string match $::env(CHECK_UNCLOCKED_SPARES) $inst_name]} continue
     }
     if {[incr unconstrained] <= 20} {
         lappend failures "$section: $line"

@@ -102,6 +102,80 @@ proc keeps_margin {inst margin hold_floor} {
     expr {[pin_slack $inst both max] >= $margin && [pin_slack $inst in min] >= $hold_floor}
 }
 
+# VT_RECOVERY_SKIP, where set, names instances (glob patterns) that keep their cells: the spare flip-flops,
+# which stand on no timed path and so would all be swapped.
+set skip_patterns {}
+if {[info exists ::env(VT_RECOVERY_SKIP)]} {
+    set skip_patterns $::env(VT_RECOVERY_SKIP)
+}
+proc skipped {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# VT_RECOVERY_KEEP_UNITS, where set, names units whose registers of the clock VT_RECOVERY_KEEP_CLOCK keep
+# their setup slack: no cell of their fan-in cones is swapped, and a swap beside such a path that costs an
+# endpoint slack goes back below. A metal-only change of those units then finds the slack that the
+# netlist had.
+set keep_cells [dict create]
+set keep_endpoints {}
+if {[info exists ::env(VT_RECOVERY_KEEP_UNITS)] && $::env(VT_RECOVERY_KEEP_UNITS) ne ""} {
+    set unit_pattern "^([join $::env(VT_RECOVERY_KEEP_UNITS) |])\\."
+    foreach pin [all_registers -clock [get_clocks $::env(VT_RECOVERY_KEEP_CLOCK)] -data_pins] {
+        if {[regexp $unit_pattern [get_full_name [$pin instance]]]} {
+            lappend keep_endpoints $pin
+        }
+    }
+    set queue {}
+    foreach pin $keep_endpoints {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lappend queue [$iterm getNet]
+    }
+    set seen_nets [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen_nets [$net getName]]} continue
+        dict set seen_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} continue
+            if {[dict exists $keep_cells [$inst getName]]} continue
+            dict set keep_cells [$inst getName] 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+}
+proc endpoint_slacks {pins} {
+    set slacks {}
+    foreach pin $pins {
+        lappend slacks [get_property $pin slack_max]
+    }
+    return $slacks
+}
+set timed {}
+foreach pin $keep_endpoints {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        lappend timed $pin
+    }
+}
+set keep_endpoints $timed
+set keep_before [endpoint_slacks $keep_endpoints]
+if {[llength $keep_endpoints] > 0} {
+    note $report "kept: [llength $keep_endpoints] endpoints of $::env(VT_RECOVERY_KEEP_UNITS), [dict size $keep_cells] cells in their cones"
+}
+
 set swapped [dict create]
 foreach {from to registers} {SL L 0 L R 0 L R 1} {
     set candidates {}
@@ -111,6 +185,7 @@ foreach {from to registers} {SL L 0 L R 0 L R 1} {
         if {[vt_of $master] ne $from || [dict exists $clock_cells [$inst getName]]} continue
         if {[$master isSequential] != $registers} continue
         if {$registers && ![string match SDFH* [$master getName]]} continue
+        if {[dict exists $keep_cells [$inst getName]] || [skipped [$inst getName] $skip_patterns]} continue
         lappend candidates [list [pin_slack $inst both max] [$inst getName] $inst]
     }
     set kept 0
@@ -163,6 +238,17 @@ set setup_floor [expr {min($setup_before, $margin)}]
 if {[info exists ::env(VT_RECOVERY_SETUP_FLOOR)] && $::env(VT_RECOVERY_SETUP_FLOOR) ne ""} {
     set setup_floor [expr {min($setup_before, $::env(VT_RECOVERY_SETUP_FLOOR))}]
 }
+proc restore_swaps {names} {
+    upvar 1 swapped swapped
+    set count 0
+    foreach name [lsort -unique $names] {
+        swap_vt {*}[dict get $swapped $name]
+        dict unset swapped $name
+        incr count
+    }
+    return $count
+}
+
 set restored 0
 for {set round 0} {$round < 20} {incr round} {
     set failing {}
@@ -176,13 +262,32 @@ for {set round 0} {$round < 20} {incr round} {
         lappend names {*}[neighbours_on_path $path_end $swapped]
     }
     if {[llength $names] == 0} break
-    foreach name [lsort -unique $names] {
-        swap_vt {*}[dict get $swapped $name]
-        dict unset swapped $name
-        incr restored
-    }
+    incr restored [restore_swaps $names]
 }
 note $report "restored beside paths under the floor: $restored"
+
+# The kept endpoints: a swap that took slack from one goes back, round by round, until none has less than
+# before the swaps.
+set restored 0
+for {set round 0} {$round < 20 && [llength $keep_endpoints] > 0} {incr round} {
+    set names {}
+    foreach pin $keep_endpoints before $keep_before after [endpoint_slacks $keep_endpoints] {
+        if {$after < $before - 1e-3} {
+            foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+                lappend names {*}[neighbours_on_path $path_end $swapped]
+            }
+        }
+    }
+    if {[llength $names] == 0} break
+    incr restored [restore_swaps $names]
+}
+if {[llength $keep_endpoints] > 0} {
+    set lost 0.0
+    foreach before $keep_before after [endpoint_slacks $keep_endpoints] {
+        set lost [expr {max($lost, $before - $after)}]
+    }
+    note $report [format "restored beside kept endpoints: %d; largest slack lost at a kept endpoint %.3f ps" $restored $lost]
+}
 
 lassign [worst_slacks] setup_after hold_after
 set counts_after [vt_counts $block]

@@ -95,3 +95,23 @@ csi_engine_fast_lp,setup_slack_ns,0.022419
 csi_engine_fast_lp,synth_cells,43581
 csi_engine_fast_lp,timed_endpoints,28768
 csi_engine_fast_lp,wire_length_um,261532
+csi_engine_fast_spare,bench_cycles,265290
+csi_engine_fast_spare,bench_idle_end_ns,16455.8
+csi_engine_fast_spare,bench_idle_start_ns,175.824
+csi_engine_fast_spare,bench_partial_subband_hypothesis_cycles,16.6055
+csi_engine_fast_spare,bench_search_end_ns,215912
+csi_engine_fast_spare,bench_search_start_ns,506.715
+csi_engine_fast_spare,bench_subband_hypothesis_cycles,16.1515
+csi_engine_fast_spare,cell_area_um2,6713.35
+csi_engine_fast_spare,cell_power_mw,11.9838
+csi_engine_fast_spare,core_area_um2,17449.3
+csi_engine_fast_spare,die_area_um2,18632.5
+csi_engine_fast_spare,excepted_endpoints,0
+csi_engine_fast_spare,exceptions,2
+csi_engine_fast_spare,hold_slack_ns,0.008314
+csi_engine_fast_spare,period_ns,0.8138
+csi_engine_fast_spare,power_mw,35.4412
+csi_engine_fast_spare,setup_slack_ns,0.021864
+csi_engine_fast_spare,synth_cells,43581
+csi_engine_fast_spare,timed_endpoints,28768
+csi_engine_fast_spare,wire_length_um,262259

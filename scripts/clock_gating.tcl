@@ -68,16 +68,23 @@ proc trace_clock {net} {
     return $result
 }
 
-# every edge-triggered flip-flop; lock-up latches and macros are not counted
+# Every edge-triggered flip-flop but the spares (spare_g*) whose clock pin is still on their group's tie
+# net; lock-up latches and macros are not counted.
 set flops 0
+set spare_flops 0
 set gated_flops 0
 set per_port [dict create]
 set problems [dict create]
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {![regexp {^(SDF|DFF)} $cell]} continue
+    set clock [input_net $inst CLK]
+    if {[string match spare_g* [$inst getName]] && $clock ne "NULL" && [regexp {^spare_g[0-9]+_lo$} [$clock getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
-    lassign [trace_clock [input_net $inst CLK]] port gated problem
+    lassign [trace_clock $clock] port gated problem
     if {$port eq ""} {
         dict incr problems $problem
         continue
@@ -98,6 +105,7 @@ foreach key [lsort [dict keys $per_port]] {
 foreach problem [dict keys $problems] {
     puts [format "not traced to a port: %s (%d flip-flops)" $problem [dict get $problems $problem]]
 }
+puts "spare flip-flops with the clock pin tied low, left out: $spare_flops"
 set share [expr {100.0 * $gated_flops / $flops}]
 puts [format "clock_gated_flops %.1f%% (%d of %d flip-flops behind an enabled clock gate), limit at least %.0f%%" \
     $share $gated_flops $flops $limit_pct]

@@ -29,6 +29,7 @@ close $file
 # Walk each chain back from scan_out through buffers, inverters, lock-up latches and scan flip-flops.
 # An SDFH flip-flop shifts its SI to QN, so it inverts, as an inverter does.
 set table [open $chain_table w]
+set chained [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set cells {}
@@ -59,6 +60,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             incr flops
             incr inversions
             set cells [linsert $cells 0 [string map {\\ ""} [$inst getName]]]
+            dict set chained [$inst getName] $chain
             set net [[$inst findITerm SI] getNet]
         } elseif {[string match DLL* $cell]} {
             set cells [linsert $cells 0 [string map {\\ ""} [$inst getName]]]
@@ -92,6 +94,33 @@ for {set chain 0} {$chain < 16} {incr chain} {
     puts $table [format "%04x" [expr {$flops * 2 + $inversions % 2}]]
 }
 close $table
+
+# Full scan: every flip-flop lies on a chain but the spares (spare_g*), which join one only when a metal
+# change puts them to use.
+set scan_flops 0
+set spare_flops 0
+set off_chain {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $chained [$inst getName]]} {
+        incr scan_flops
+    } elseif {[string match spare_g* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend off_chain $inst
+    }
+}
+set line [format "full scan: %d of %d flip-flops on a chain, %d spare flip-flops off the chains left out" \
+    $scan_flops [expr {$scan_flops + [llength $off_chain]}] $spare_flops]
+if {[llength $off_chain] > 0} {
+    puts "FAIL $line"
+    foreach inst [lrange $off_chain 0 9] {
+        puts "FAIL off chain: [$inst getName] ([[$inst getMaster] getName])"
+    }
+    incr failures
+} else {
+    puts $line
+}
 if {$failures > 0} {
     puts "FAIL scan_chains"
     exit 1
