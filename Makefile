@@ -187,6 +187,12 @@ $(VIEWS)/csi_engine.v: $(FINAL_DEF)
 # constraints pick in OpenSTA: registers whose mean arrivals tie can differ by picoseconds in their early
 # and late arrivals, and the router's timer broke such a tie the other way at SS (run fast1).
 HANDOFF_SDC_TIMER := router
+
+# HANDOFF_ARRIVAL=mean has each port delay count from its clock's mean arrival at the registers, as the
+# interface manual and the chip-level read count it, in files of one corner each. The default, register,
+# keeps the reference register, whose late arrival the timer takes for setup and early arrival for hold,
+# as releases 1.0 to 3.1 were handed off.
+HANDOFF_ARRIVAL := register
 handoff_libs = $(if $(filter openroad,$(HANDOFF_SDC_TIMER)),$$(echo $(call view_libs,$(1)) | \
 	sed -E 's|[^ ]*/(asap7sc7p5t_SEQ_[^ ]*\.lib)|$(OWN_LIBERTY)/\1|g'),$(call view_libs,$(1)))
 handoff_timer = $(if $(filter openroad,$(HANDOFF_SDC_TIMER)),\
@@ -199,7 +205,8 @@ $(HANDOFF_SDCS): $(VIEWS)/csi_engine_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_RESU
 	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_TT="$(call handoff_libs,TT)" HANDOFF_LIBS_FF="$(call handoff_libs,FF)" \
 		$(if $(word 2,$(subst _, ,$*)),HANDOFF_CORNERS=$(word 2,$(subst _, ,$*))) \
 		HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC_IN=$(call mode_sdc,$*) \
-		HANDOFF_SDC=$@.written $(handoff_timer) > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+		HANDOFF_ARRIVAL=$(HANDOFF_ARRIVAL) HANDOFF_SDC=$@.written $(handoff_timer) > $(VIEWS)/sdc_$*.log 2>&1 || \
+		{ tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
 	{ echo "# $(subst _, mode at ,$*)$(if $(word 2,$(subst _, ,$*)),, mode) of the routed csi_engine, written by make views from $(call mode_sdc,$*)"; \
 		grep -v -E '^# (generated-by|libraries):' $@.written | sed -E 's/ -library [^ ]+//'; } > $@
 	rm $@.written
@@ -403,7 +410,10 @@ own_run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || status=$$?; } && \
 .PHONY: own-checks own-slvt own-clock-gating own-power own-clock-tree own-scan own-reset-x own-views own-handoff-sdc own-handoff-sdc-tt own-keepout
 
 # all of them by default; OWN_CHECK_LIST=NAME runs one (handoff-sdc-tt too), in any release's own-checks target
-OWN_CHECK_LIST := slvt clock-gating clock-tree scan reset-x power views handoff-sdc keepout chip-read $(if $(PORT_REFERENCE),port-arrival)
+OWN_EXTRA_CHECKS :=
+OWN_CHECK_LIST := slvt clock-gating clock-tree scan reset-x power views $(if $(filter mean,$(HANDOFF_ARRIVAL)),budget-arrival,handoff-sdc) \
+	keepout chip-read $(if $(PORT_REFERENCE),port-arrival) \
+	$(OWN_EXTRA_CHECKS)
 
 own-checks:
 	@failed=""; \
@@ -494,12 +504,13 @@ own-keepout:
 # the straps, and the timing views in a top whose constraints come from the interface manual's port table,
 # at SS and FF in both modes. Each release's row in scripts/chip_releases.tsv gives its views and figures.
 CHIP_RELEASE := 1.0
-CHIP_RELEASES := 1.0 1.1 2.0 3.0 3.1
+CHIP_RELEASES := 1.0 1.1 2.0 3.0 3.1 3.2
 CHIP_WORK := build/chip
 CHIP_STA := sta -no_init -no_splash -threads 1 -exit
 CHIP_LINES := '^(PASS|FAIL|route:|keepout:|supply:|placement:|chip_timing)'
+CHIP_RELEASES_TABLE := scripts/chip_releases.tsv
 chip_field = $(shell awk -F'\t' '/^\#/ {next} !names {for (i = 1; i <= NF; i++) column[$$i] = i; names = 1; next} \
-	$$1 == "$(1)" {print $$column["$(2)"]}' scripts/chip_releases.tsv)
+	$$1 == "$(1)" {print $$column["$(2)"]}' $(CHIP_RELEASES_TABLE))
 
 # one step of the read: RELEASE, WORK, and the abstract, integration manual or port table where a test
 # puts a bad one in place of the committed
@@ -507,8 +518,8 @@ chip_top = CHIP_LEF=$(or $(3),$(call chip_field,$(1),views)/csi_engine.lef) CHIP
 	CHIP_WORK=$(2) $(route_top) scripts/chip_top.tcl > $(2)/top.log 2>&1
 chip_supply = CHIP_LEF=$(call chip_field,$(1),views)/csi_engine.lef CHIP_WORK=$(2) CHIP_DOC=$(or $(3),doc/integration.rst) \
 	CHIP_BUMP_TABLE="$(call chip_field,$(1),bump_table)" $(OWN_TCL) scripts/chip_supply.tcl > $(2)/supply.log 2>&1
-chip_timing = OWN_RELEASE=$(1) OWN_MODE=$(3) OWN_CORNER=$(4) OWN_WORK=$(2)/timing $(if $(5),OWN_PORT_TABLE=$(5)) \
-	$(CHIP_STA) scripts/chip_timing.tcl > $(2)/timing_$(3)_$(4).log 2>&1
+chip_timing = OWN_RELEASE=$(1) OWN_RELEASES=$(CHIP_RELEASES_TABLE) OWN_MODE=$(3) OWN_CORNER=$(4) OWN_WORK=$(2)/timing \
+	$(if $(5),OWN_PORT_TABLE=$(5)) $(CHIP_STA) scripts/chip_timing.tcl > $(2)/timing_$(3)_$(4).log 2>&1
 
 .PHONY: chip-read chip-read-selftest own-chip-read
 
@@ -536,13 +547,16 @@ own-chip-read:
 
 # Each step of the read must fail on its bad input, on release 3.1: a pin moved 1 um into its obstruction, the
 # keep-out covered on M1 to M4 as the first abstract had it, a bump table with one VDD column on a VSS
-# strap, and a port table without m_rpt_tready.
+# strap, a routed top with a VDD strap across the block on M8, and a port table without m_rpt_tready. Where
+# a case names the FAIL line that it expects, a failure for another reason fails the test.
 CHIP_SELFTEST := $(CHIP_WORK)/selftest
 
 define chip_expect_failure
 	@mkdir -p $(CHIP_SELFTEST)/$(1)/timing
 	@if $(2); then echo "FAIL chip_read_selftest: $(1) passed"; exit 1; fi
 	@grep -h -E '^FAIL' $(CHIP_SELFTEST)/$(1)/*.log | head -4
+	$(if $(3),@grep -q -E '^FAIL $(3)' $(CHIP_SELFTEST)/$(1)/*.log || \
+		{ echo "FAIL chip_read_selftest: $(1) failed without the line FAIL $(3)"; exit 1; })
 	@echo "chip_read_selftest: $(1) failed, as it must"
 
 endef
@@ -555,9 +569,56 @@ chip-read-selftest:
 	$(call chip_expect_failure,square_covered,$(call chip_top,3.1,$(CHIP_SELFTEST)/square_covered,$(CHIP_SELFTEST)/square_covered.lef))
 	@mkdir -p $(CHIP_SELFTEST)/bump_off_strap && $(call chip_top,3.1,$(CHIP_SELFTEST)/bump_off_strap)
 	$(call chip_expect_failure,bump_off_strap,$(call chip_supply,3.1,$(CHIP_SELFTEST)/bump_off_strap,tests/cases/monitor/bump_off_strap.rst))
+	@mkdir -p $(CHIP_SELFTEST)/strap_over_block && python3 scripts/chip_bad_top.py $(CHIP_SELFTEST)/bump_off_strap/top.def \
+		$(CHIP_SELFTEST)/strap_over_block/top.def
+	$(call chip_expect_failure,strap_over_block,$(call chip_supply,3.1,$(CHIP_SELFTEST)/strap_over_block),supply: VDD wire .* runs over the block)
 	$(call chip_expect_failure,unconstrained_port,$(call chip_timing,3.1,$(CHIP_SELFTEST)/unconstrained_port,func,SS,$(CHIP_SELFTEST)/ports_without_m_rpt_tready.rst))
 	$(MAKE) --no-print-directory chip-read-3.1
 	@echo "PASS chip_read_selftest: each step failed on its bad input and release 3.1 passes again"
+
+# The hand-off constraints against the chip-level read of the committed views, port by port at SS and FF in
+# both modes, for a release whose hand-off constraints count from the mean arrival. The two sides may differ
+# only by the views' own error, since both count each budget from the same clock arrival. The hand-off side
+# is the hand-off layout and parasitics without the constraints' input drivers, because the read has none and
+# a chip puts in its own, and the driver of a long input wire takes up to 60 ps at SS that the read leaves out.
+BUDGET_LIMIT_PS := 2.0
+BUDGET_WORK = $(OWN)/budget_arrival
+BUDGET_RUNS := func_SS func_FF shift_SS shift_FF
+budget_sdc = $(2)/csi_engine_$(word 1,$(subst _, ,$(1)))$(if $(HANDOFF_SDC_CORNERS),_$(word 2,$(subst _, ,$(1)))).sdc
+
+.PHONY: own-budget-arrival budget-arrival-selftest
+
+own-budget-arrival: $(OWN_SEQUENTIAL_LIBS)
+	@for file in $(addprefix $(VIEWS)/,csi_engine.def csi_engine.spef) $(foreach run,$(BUDGET_RUNS),$(call budget_sdc,$(run),$(VIEWS))); do \
+		test -f $$file || { echo "FAIL budget_arrival: $$file does not exist"; exit 1; }; done
+	rm -rf $(BUDGET_WORK) && mkdir -p $(BUDGET_WORK)/timing
+	$(foreach run,$(BUDGET_RUNS),grep -v '^set_driving_cell' $(call budget_sdc,$(run),$(VIEWS)) > $(BUDGET_WORK)/handoff_$(run).sdc;)
+	printf '%s\n' $(BUDGET_RUNS) | xargs -P $(THREADS) -I{} sh -c 'set -- $$(echo {} | tr _ " "); \
+		OWN_MODE=$$1 OWN_CORNER=$$2 OWN_SDC_SIDE=handoff OWN_WORK=$(BUDGET_WORK)/timing OWN_DESIGN=$(VIEWS)/csi_engine.def \
+		OWN_SPEF=$(VIEWS)/csi_engine.spef OWN_SDC=$(BUDGET_WORK)/handoff_{}.sdc openroad -no_init -no_splash -threads 1 -exit \
+		scripts/handoff_sdc_check.tcl > $(BUDGET_WORK)/handoff_{}.log 2>&1 || { tail -5 $(BUDGET_WORK)/handoff_{}.log; exit 1; }'
+	@status=0; for run in $(BUDGET_RUNS); do set -- $$(echo $$run | tr _ " "); \
+		$(call chip_timing,$(CHIP_RELEASE),$(BUDGET_WORK),$$1,$$2) || { status=1; grep -h '^FAIL' $(BUDGET_WORK)/timing_$$run.log; }; \
+	done; exit $$status
+	$(call own_run,tclsh scripts/slack_compare.tcl budget_arrival $(BUDGET_WORK)/timing $(BUDGET_LIMIT_PS) \
+		'$(BUDGET_RUNS)' handoff chip,$(BUDGET_WORK)/compare.log)
+
+# The check must fail on the release's own layout with hand-off constraints that count from the reference
+# register, as those of releases 1.0 to 3.1 do, and fail on the gaps alone.
+BUDGET_SELFTEST = $(OWN)/budget_selftest
+
+budget-arrival-selftest:
+	rm -rf $(BUDGET_SELFTEST) && mkdir -p $(BUDGET_SELFTEST)/views
+	$(MAKE) --no-print-directory $(foreach run,$(BUDGET_RUNS),$(call budget_sdc,$(run),$(BUDGET_SELFTEST)/views)) \
+		VIEWS=$(BUDGET_SELFTEST)/views HANDOFF_ARRIVAL=register
+	ln -s $(abspath $(VIEWS))/csi_engine.def $(abspath $(VIEWS))/csi_engine.spef $(BUDGET_SELFTEST)/views/
+	$(MAKE) --no-print-directory own-budget-arrival VIEWS=$(BUDGET_SELFTEST)/views BUDGET_WORK=$(BUDGET_SELFTEST)/check \
+		> $(BUDGET_SELFTEST)/check.log 2>&1 || status=$$?; grep -E '^(FAIL|budget_arrival)' $(BUDGET_SELFTEST)/check.log || true; \
+	if [ -z "$$status" ]; then echo "FAIL budget_arrival_selftest: the check passed"; exit 1; fi; \
+	if [ "$$(grep -c -E '^FAIL budget_arrival (func|shift)_(SS|FF)$$' $(BUDGET_SELFTEST)/check.log)" != 4 ] || \
+		[ "$$(grep -c '^FAIL' $(BUDGET_SELFTEST)/check.log)" != 4 ]; then \
+		echo "FAIL budget_arrival_selftest: the check did not fail on the gaps of all four runs alone"; exit 1; fi
+	@echo "PASS budget_arrival_selftest: the check fails on hand-off constraints that count from the reference register"
 
 # Release 3.1 keeps release 3.0's block pins, and the mean clock arrival at its port registers (the
 # flip-flops on the paths of the functional ports) within PORT_LIMIT_PS of release 3.0's at each corner.

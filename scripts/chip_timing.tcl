@@ -4,6 +4,8 @@ set corner $::env(OWN_CORNER)
 set work $::env(OWN_WORK)
 set scripts [file dirname [file normalize [info script]]]
 set repository [file dirname $scripts]
+set releases [expr {[info exists ::env(OWN_RELEASES)] ? $::env(OWN_RELEASES) : "$scripts/chip_releases.tsv"}]
+source $scripts/load_design.tcl
 source $scripts/block_top.tcl
 set session "chip_timing $release $mode $corner"
 file mkdir $work
@@ -42,20 +44,21 @@ proc ranges {names} {
 
 # the release's views folder
 set views ""
-set file [open $scripts/chip_releases.tsv]
+set file [open $releases]
 foreach line [split [read $file] \n] {
     set fields [split $line \t]
     if {[lindex $fields 0] eq $release} { set views [lindex $fields 1] }
 }
 close $file
-if {$views eq ""} { fail "scripts/chip_releases.tsv has no release $release" }
+if {$views eq ""} { fail "$releases has no release $release" }
 set view $repository/$views/csi_engine[expr {$mode eq "shift" ? "_shift" : ""}]_$corner.lib
 if {![file exists $view]} { fail "$view does not exist" }
 
 # the top's constraints from the port table
 set sdc $work/top_${release}_${mode}_$corner.sdc
 set port_table [expr {[info exists ::env(OWN_PORT_TABLE)] ? $::env(OWN_PORT_TABLE) : "$repository/doc/interface.rst"}]
-if {[catch {exec python3 $scripts/chip_constraints.py $release $mode $corner $sdc --ports $port_table 2>@1} message]} {
+if {[catch {exec python3 $scripts/chip_constraints.py $release $mode $corner $sdc --ports $port_table \
+                --releases $releases 2>@1} message]} {
     fail "no constraints: $message"
 }
 
@@ -174,6 +177,9 @@ foreach delay {max min} {
         incr failures
     }
 }
+
+# every port's worst setup and hold, for the comparison with the hand-off constraints
+write_port_slacks $work/${mode}_${corner}_chip.txt
 
 puts "$session: setup [lindex $worst 0], hold [lindex $worst 1], $timed of [llength $data_ports] ports timed,\
     unconstrained: [join [ranges [lsort -unique [concat $arcless $unconstrained]]] {, }]"
