@@ -117,3 +117,6 @@ endif
 
 # the spare check, its bad layouts and the spare map
 include fast_spare/spares.mk
+
+# the metal-only trial on release 3.2
+include fast_spare/trial/trial.mk
