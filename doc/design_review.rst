@@ -413,3 +413,63 @@ records, who ran nothing.
      - the make signoff of all five, its verdict per release
      - covered: run release10, one ``make signoff`` of commit 740804c from a fresh clone, 103 min 37 s, exit 0, SIGNOFF PASS at the release bars for all five on the reissued views with ``rebuilt`` passed, DEFs equal to release9, check3 and lp3; the README names the reissued views and commit e0ecd5b
 
+
+Release 3.2
+===========
+
+The plan of the spare cells was read by a reviewer with the requirements and
+the landed records of releases 3.1 and 3.1.1, who ran nothing; rows J6 and
+J7 come from a reading of the landed release 3.1.1.
+
+.. list-table:: Findings on release 3.2 and their cover
+   :header-rows: 1
+   :widths: 4 30 8 30 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - J1
+     - spare gates of the smallest RVT drive are too slow for a core-domain fix, and the leakage recovery spends the slack above 40 ps
+     - serious
+     - spare gates and the buffer are LVT cells of x1 drive or more; the recovery spends no slack on the control units' core-domain endpoints, and those under about 50 ps at SS are listed as beyond a metal-only change
+     - the spare check's kinds; the endpoint list in the integration notes; the trial's timing at SS
+     - covered: every group holds LVT gates of x1 and an x4 buffer (spare check, run spare1); no kept endpoint lost slack in the recovery (1,969 swaps went back); 34 endpoints under 50 ps listed in the integration notes, none in the sequencer; the trial kept setup +21.9 ps at SS (run trial1)
+   * - J2
+     - no group can mend hold or drive a long net
+     - serious
+     - two hold delay cells and one x4 buffer in every group
+     - the spare check's kinds; hold at FF in the trial
+     - covered: two HB1xp67 and one BUFx4 in each of the 41 groups (spare check); the trial used the buffer and both delay cells of ``spare_g16`` to drive new branches within the slew limit, and its hold at FF was +8.4 ps in both modes with no padding needed (run trial1)
+   * - J3
+     - an ID change alone proves only the case that cannot fail
+     - serious
+     - the trial is the sizing case (STATUS bit 2 and its interrupt enable, two spare flip-flops on axil_clk and in the chains) plus the ID, with the scan shift simulation, hold at FF in both modes and the port-register arrival check
+     - the trial's frozen, equivalence and timing runs, its shift simulation and its arrival check
+     - covered: run trial1 mapped the sizing case and the ID onto 19 spares and one tie net, both new flip-flops clocked from an axil_clk leaf, on ``scan_en`` and in chain 15 with the chains rebalanced to 426 to 427; frozen, equivalence and timing passed in runs of their own, and the scan shift simulation and the port-register arrival check passed
+   * - J4
+     - port-register arrival held to run lp3 instead of release 3.0 can lie 6.5 ps from release 3.0
+     - serious
+     - release 3.2 stays within 5 ps of release 3.0's means by release 3.1's check and reference table
+     - that check on the release layout at SS, TT and FF
+     - covered: within 2.5 ps of release 3.0 at SS, TT and FF, pins equal (run spare1, ``make fast-spare-own-checks``)
+   * - J5
+     - the sign-off's equivalence and RTL checks have not judged unread flip-flops clocked from a tie cell
+     - minor
+     - the first run through them is watched, and a failure is read at its cause
+     - the sign-off's equiv and rtl checks on the release layout
+     - covered: both passed on the first run with the 82 spare flip-flops in the layout (run spare1), as did the project's own equivalence run of the placed netlist
+   * - J6
+     - the hand-off constraints and the interface manual count budgets from different arrivals
+     - serious
+     - release 3.2's hand-off constraints, the manual's port table and the chip-level read count from the mean arrival at the registers on the hand-off parasitics, and agree within 2 ps per port; the earlier releases' difference stays listed
+     - ``make own-budget-arrival`` on release 3.2, seen to fail on constraints written the earlier way
+     - covered: largest difference 0.88 ps at SS and 0.56 ps at FF in both modes (run spare1); fails with 30.6 ps on release 3.2's layout with the earlier form; releases 1.0 to 3.1 listed with their size in the integration notes
+   * - J7
+     - the chip-level read's step "no top grid over the block" is outside its selftest
+     - minor
+     - the selftest gains a top with a strap over the block
+     - ``make chip-read-selftest`` in CI
+     - covered: the read fails with "VDD wire ... of the top runs over the block" on a top with an M8 VDD strap across the block, and release 3.1 passes again

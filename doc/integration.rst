@@ -282,6 +282,365 @@ unchanged. Every release's views now match the flat block within 1.08 ps
 at every port (run views1), and the chip-level read of the next section
 passes on all five.
 
+Release 3.2
+===========
+
+Release 3.2 is release 3.1 with groups of spare cells, so that a fault found
+in the chip can be mended in the metal and via layers alone. The RTL,
+function, ID (0x43534903), ports, pins, clocks, constraints, periods,
+footprint, grid and bump map are release 3.1's, and a chip built around
+release 3.0 or 3.1 takes it without change: every pin stands where release
+3.0 has it, and the mean clock arrival at the port registers lies within 5
+ps of release 3.0's at SS, TT and FF. ``make fast-spare-views`` builds the
+hand-off set in ``build/fast_spare/views``, and the abstract, the timing
+views and the spare map are committed in ``views/fast_spare/``. Figures here
+come from run spare1 (``runs/release_3_2.rst``).
+
+.. table:: What changes for the chip in release 3.2, run spare1
+
+   ===============================  ==================================  ==================================
+   item                             release 3.1                         release 3.2
+   ===============================  ==================================  ==================================
+   pins, footprint, bumps           release 3.0's                       the same, pin for pin
+   ID register                      0x43534903                          0x43534903
+   port-register clock arrival,     clk 280.9, 202.5, 157.4 ps;         clk 282.8, 205.3, 160.8 ps;
+   mean (SS, TT, FF)                axil_clk 295.2, 214.8, 168.0 ps     axil_clk 296.1, 214.4, 167.1 ps
+   spare cells                      none                                708 in 41 groups
+   standard-cell power, TT          11.96 / 5.06 / 1.43 mW              12.05 / 5.12 / 1.49 mW
+   (full, partial, idle)
+   timing views                     ``views/fast_lp/``                  ``views/fast_spare/``
+   spare map                        none                                ``views/fast_spare/csi_engine_spares.txt``
+   ===============================  ==================================  ==================================
+
+Spare map
+---------
+
+``views/fast_spare/csi_engine_spares.txt`` is written from the routed DEF by
+``scripts/spare_map.py`` (``make fast-spare-views``), and the sign-off checks
+that the committed map equals the rebuilt one. Its first line names the DEF
+and its hash; then each group gives its name and centre, and each cell its
+instance, cell, origin and orientation, in um. A group holds two
+SDFHx1_ASAP7_75t_L, two each of NAND2x1, NOR2x1 and INVx1, one each of
+OAI21x1, OAI22x1, AOI22x1 and XOR2x1 (all LVT), one BUFx4_L, two
+HB1xp67_R, and a TIEHIx1 and a TIELOx1; groups 00, 04, ..., 40 add an
+ICGx1_L. Every input sits on the group's tie nets (``spare_gNN_hi`` and
+``spare_gNN_lo``), a clock pin on the low one, and every output is open.
+Every logic cell lies within 19.62 um (Manhattan) of a group's centre.
+
+Clock arrival of the port budgets
+---------------------------------
+
+Every port budget of release 3.2 counts from one clock arrival for each
+clock and corner, the mean arrival at the block's registers. It is the
+latency of the active clock edge at each register clock pin, taken midway
+between the earliest and the latest arrival under the constraints' 0.95 and
+1.05 derate, and averaged over every flip-flop and latch that the clock
+reaches. The SRAM macros, the clock gates and the spare flip-flops, whose
+clock pin is tied, are left out. The BUFx2 driver that the constraints place
+on each clock pin is included. This is the figure that the sign-off's SDC
+helper gives as ``mean_clock_arrival`` and from which its rule says port
+budgets count. It is measured on the hand-off DEF and parasitics, one corner
+at a time.
+
+The hand-off constraints of release 3.2 give each input its budget after
+that arrival and each output its budget before the next edge less that
+arrival, against the clock edge at the block's pin and with the same figure
+for setup and hold (``set_input_delay`` of budget plus arrival,
+``set_output_delay`` of budget minus arrival, and 0 ps as the minimum
+budget). The first comment line of each file gives the arrival of both
+clocks at its corner. The Ports table of ``doc/interface.rst`` and the
+chip-level read count from the same figures, which the read takes from its
+row of release 3.2.
+
+.. table:: Clock arrival that the port budgets count from, release 3.2, run spare1
+
+   =========  =======  =======  =======
+   clock      SS (ps)  TT (ps)  FF (ps)
+   =========  =======  =======  =======
+   clk        286.1    208.3    163.9
+   axil_clk   297.2    216.3    169.3
+   =========  =======  =======  =======
+
+The project's own constraints are unchanged. They give each budget against
+the reference register that the helper picks nearest the mean, and the timer
+counts from that register's late arrival for setup and its early arrival for
+hold, about half the clock's early-to-late spread either side of the mean.
+On release 3.1 at SS the reference register of ``clk`` arrives at 264.9 ps
+early and 311.8 ps late, around a mean of 288.3 ps. A port's slack under the project's constraints,
+as the sign-off times it, therefore differs from its slack under the
+hand-off constraints by that half spread, up to 23.5 ps at SS and 11.9 ps
+at FF on release 3.1's layout, and the hand-off constraints are no longer
+held to the project's within 2 ps.
+Instead ``make own-budget-arrival`` times the hand-off constraints with the
+hand-off DEF and parasitics against the chip-level read of the committed
+views, port by port at SS and FF in both modes, and fails where a slack
+differs by more than 2 ps. It leaves out the hand-off constraints' input
+drivers, since the read has none and a chip puts in its own. ``make
+budget-arrival-selftest`` sees it fail on the same layout with hand-off
+constraints that count from the reference register.
+
+.. table:: Hand-off constraints against the chip-level read, largest difference of a port's slack
+
+   ===================================  ===========  ===========
+   hand-off constraints                 SS           FF
+   ===================================  ===========  ===========
+   release 3.1 layout, mean arrival     0.68 ps      0.35 ps
+   release 3.1 as handed off            24.92 ps     13.27 ps
+   release 3.2, mean arrival            0.88 ps      0.56 ps
+   ===================================  ===========  ===========
+
+Both modes give the same figures. On release 3.1 the differences that remain
+with the mean arrival are those of the timing views against the flat block,
+and 0.05 ps of rounding in the read's arrival.
+
+Earlier releases
+----------------
+
+The hand-off constraints of releases 1.0 to 3.1 stay as they were handed
+off and count from the reference register, while this manual's budgets and
+the chip-level read count from the mean arrival of each release's section.
+A chip that times one of these releases with its hand-off constraints finds
+its inputs stricter and its outputs looser than the budgets by the amounts
+below (hand-off constraints less the read, the same in both modes, input
+drivers left out). Release 3.1's row of the read, 284.2 ps for ``clk`` at
+SS, is the mean on a fresh extraction without via resistance, 4.1 ps below
+the mean on the hand-off parasitics and 4.7 ps below the mean on the
+sign-off's own parasitics, and the table includes that difference.
+
+.. table:: Hand-off constraints of releases 1.0 to 3.1 against the budgets, ps
+
+   =======  ======  =====================  =====================  =====================  =====================
+   release  corner  inputs, setup          inputs, hold           outputs, setup         outputs, hold
+   =======  ======  =====================  =====================  =====================  =====================
+   3.1      SS      clk -21.1, axil -16.0  clk -24.5, axil -24.0  clk +21.8, axil +16.3  clk +24.9, axil +24.6
+   3.1      FF      clk -13.0, axil -10.5  clk -10.3, axil -11.4  clk +13.3, axil +10.8  clk +10.6, axil +11.6
+   3.0      SS      clk -14.5, axil -12.3  clk -32.8, axil -28.6  clk +14.8, axil +12.6  clk +33.3, axil +29.2
+   3.0      FF      clk -6.9, axil -7.1    clk -15.8, axil -15.1  clk +7.3, axil +7.4    clk +16.1, axil +15.3
+   2.0      SS      clk +5.7, axil -12.5   clk -48.2, axil -23.3  clk -6.3, axil +13.0   clk +48.6, axil +23.7
+   2.0      FF      clk -0.5, axil -7.2    clk -22.9, axil -12.3  clk +0.7, axil +7.5    clk +23.2, axil +12.3
+   1.1      SS      clk -11.1, axil -12.2  clk -32.5, axil -25.1  clk +11.4, axil +12.6  clk +32.7, axil +25.9
+   1.1      FF      clk -6.4, axil -6.7    clk -17.1, axil -13.3  clk +6.7, axil +7.1    clk +17.3, axil +13.5
+   1.0      SS      clk -11.7, axil -12.2  clk -32.2, axil -25.1  clk +12.1, axil +12.6  clk +32.5, axil +25.9
+   1.0      FF      clk -6.6, axil -6.8    clk -17.1, axil -13.2  clk +6.9, axil +7.1    clk +17.3, axil +13.5
+   =======  ======  =====================  =====================  =====================  =====================
+
+Releases 1.0, 1.1 and 2.0 were measured on the hand-off sets of run
+release10, with one file a mode for every corner, as they were handed off.
+Their constraints name one reference register for all corners, so the
+difference is larger where that register lies far from the mean, as in
+release 2.0's hold at SS.
+
+With the constraints' BUFx2 driver on the inputs, the timing views of release
+3.1 differ from the flat block by up to 4.7 ps on the inputs with a long wire
+to their pin (hold of ``s_chan_tlast`` at SS, and ``s_chan_tvalid``,
+``rst_n``, ``scan_in[15]`` and ``s_chan_tuser`` by 2 to 3.6 ps). The views
+check times ideal inputs and does not see this.
+
+Endpoints beyond a metal-only change
+------------------------------------
+
+A spare gate and its detour take about 50 ps at SS. These core-domain
+endpoints of the control units have less than that on the routed layout of
+run spare1 (``make fast-spare-control-endpoints``), so a change whose logic
+ends at one of them is not expected to close with spares and needs new base
+layers:
+
+.. table:: Control endpoints under 50 ps of setup at SS, run spare1
+
+   ========================================  =========  ==================
+   endpoints (data pins)                     count      setup at SS (ps)
+   ========================================  =========  ==================
+   ``u_chan_store.square[*]`` (power sums)   11         39.1 to 49.6
+   ``u_chan_store.pow0[*]``, ``pow1[*]``     22         36.8 to 49.8
+   ``u_report_tx.beat_index_q[2]``           1          45.0
+   ========================================  =========  ==================
+
+The sequencer's 464 timed data pins and the rest of the report encoder and
+ingest have more than 50 ps, and the register file has no register in the
+core domain. A change in the axil_clk domain has a period of 1,627.60 ps.
+
+Metal-only change flow
+======================
+
+Release 3.2 holds 41 groups of spare cells (``spare_g00`` to ``spare_g40``)
+whose inputs sit on their group's tie nets and whose outputs are open. A
+change of the control logic is made on them, and on the groups' tie cells,
+by a change of the metal and via layers alone: no cell is added, removed,
+moved or resized, fill stays as it is, and every net that the change does
+not touch keeps its wiring. The flow runs on release 3.2's routed database
+in four stages, each a file rule of ``fast_spare/trial/trial.mk``, and
+``make trial-layout`` runs them all.
+
+.. table:: Stages of a metal-only change
+
+   ==========  ========================================  ==============================================
+   stage       script                                    result
+   ==========  ========================================  ==============================================
+   mapping     ``fast_spare/trial/map_change.py``        edits of the connections, the nets whose pins
+                                                         change, the new chain order
+   edits       ``fast_spare/trial/apply_edits.tcl``      the edited database and DEF, with the changed
+                                                         nets' old wiring still in place
+   routing     ``fast_spare/trial/route_changed.tcl``    the changed nets routed in a scratch design
+                                                         read from the edited DEF
+   splice      ``fast_spare/trial/splice_nets.py``,      ``6_final.def``, ``.odb`` and ``.v``, with
+               ``fast_spare/trial/final.tcl``            the router's rule check
+   ==========  ========================================  ==============================================
+
+A change is written as a description (for the trial,
+``fast_spare/trial/pair_discarded.change``). It names the registers that it
+reads by their RTL names, and the existing nets that it taps by their logic
+function of those registers, never by the router's net names. The mapping
+simulates the routed netlist with random values on every register, port and
+macro output (4,096 patterns) and takes as a tapped net the copy of that
+function whose pins lie nearest to the spare that reads it. Each new gate or
+flip-flop takes the free spare of its kind in the group nearest to the
+register that the description names. A pin whose signal must leave a cone
+(an old ID bit, say) is tied to the nearest group's tie net, and the mapping
+finds that pin by trying each pin of the cone on the named net. The
+mapping then simulates the edited netlist again and stops if any changed
+register's next state differs from the function that the description
+expects of it, or if any other register input, macro input or output port
+changes its function. ``make trial-map-selftest`` sees both checks fail, on a
+gate that reads the wrong polarity and on a register input that a change
+moves without saying so.
+
+In the trial the spare flip-flops, the x4 buffer and the delay cells drove
+new nets of up to 41.7 um within the slew limit at SS, but a tapped net keeps
+its own driver, which is often a gate of the smallest drive. Where such a net gains a
+branch of some 30 um, the description puts the group's x4 buffer or a delay
+cell beside the driver to take the branch, because the NOR3xp33 and NAND4xp25
+decodes of the trial missed the slew limit at SS unbuffered (0.383 ns against
+0.32, run trial1). The sign-off's electrical check judges every change for
+that.
+
+A spare flip-flop is an SDFHx1 with QN alone, so it holds the register's
+value and drives its complement, and the gates that read it are chosen for
+that. It takes its clock from the nearest leaf of its clock's tree that no
+clock gate drives, and its scan enable from the net on the SE pin of the
+nearest flip-flop. It joins a chain between the two neighbouring flip-flops
+of its own clock nearest to it. All axil_clk flip-flops lie on chain 15, so
+a new axil_clk flip-flop lengthens chain 15, and the mapping moves core
+flip-flops from chain 15 to the shortest chains until all chains lie within
+one flip-flop of each other. A scan link is cut after the last net that also
+feeds logic, so that moving it moves the scan path alone. The chain order of
+the result is written beside the layout, and a tester must take it from
+there, since the flip-flop counts, and so the inversion, of the chains that
+change differ from release 3.2's.
+
+The routing stage reads the edited DEF into the router in a scratch session,
+destroys the changed nets' wires, and makes every other net special, with
+its wire shapes as special wiring, so that the router routes round them and
+moves none of them. It routes the changed nets on the flow's layers (M2 to
+M7, clocks from M4), and the splice then copies only their entries into the
+edited DEF, whose other nets keep their wiring byte for byte. The router's
+rule check of the result reports the same two markers as release 3.2 (the
+spacing between two pairs of abutting SRAM macros on M4), and the sign-off's
+routing check finds no open, short or violation.
+
+The sign-off's frozen check compares the result with release 3.2's routed
+DEF, keeping base layers (every cell, fill included, in its place), pins and
+outline, with the goals of ``signoff/csi_engine_fast_spare_trial.toml``: no
+cell added, removed, moved or resized, and no net routed again but those
+that the mapping lists. ``make trial-checks`` runs each of the sign-off's
+checks of a change in a run of its own (frozen; equivalence with the
+change's RTL; slack in both modes at SS, TT and FF; electrical, routing and
+structure), then the scan shift simulation on the new chains and the
+port-register arrival check.
+
+Trial on release 3.2
+--------------------
+
+The trial takes the sizing case of the spares in a copy of release 3.0's
+sources (``fast_spare/trial/pair_discarded.patch``): STATUS bit 2
+PAIR_DISCARDED and IRQ_ENABLE bit 2 for it in ``irq``, with the ID changed to
+0x43534904. It is a scratch build in ``build/trial`` and is not released, and
+none of its views is committed. The figures are those of run trial1
+(``runs/trial_3_2.rst``).
+
+.. table:: Registers of the trial (not released)
+
+   ======  ==========  ======  ==========  ==============================================
+   offset  name        access  reset       fields
+   ======  ==========  ======  ==========  ==============================================
+   0x00    ID          RO      0x43534904  block identifier of the trial
+   0x0C    STATUS      see     0x0         as release 3.2, and bit 2 PAIR_DISCARDED (W1C)
+                       fields
+   0x10    IRQ_ENABLE  RW      0x0         bit 0 REPORT_SENT, bit 1 CHAN_ERROR, bit 2
+                                           PAIR_DISCARDED
+   ======  ==========  ======  ==========  ==============================================
+
+PAIR_DISCARDED is set by every discarded pair, in the same cycle as
+CHAN_ERROR, and a write of 1 to STATUS bit 2 clears it; an event in the cycle
+of the write keeps it set. ``irq`` is high while any bit of STATUS[2:0] is
+set together with its bit in IRQ_ENABLE.
+
+.. table:: What the trial used and changed, run trial1
+
+   ===============================  ==========================================================
+   item                             trial1
+   ===============================  ==========================================================
+   spare cells used                 19 in two groups: in ``spare_g16`` both flip-flops, both
+                                    inverters, both NAND2, one NOR2, the AOI22, OAI22, OAI21,
+                                    XOR2 (as an inverter), x4 buffer and both delay cells (as
+                                    buffers); in ``spare_g12`` both NAND2, one NOR2, one
+                                    inverter and the OAI22
+   tie cells used                   ``spare_g16_tiehi`` (two unused gate inputs),
+                                    ``spare_g16_tielo`` (two AOI211 inputs of the read data
+                                    that carried the old ID bits 0 and 1)
+   nets routed again                49: 19 new, 14 tapped logic nets, 9 scan links, the four
+                                    tie nets of both groups, one axil_clk leaf
+                                    (``clknet_leaf_12_axil_clk``) and two scan-enable nets
+   wire of those nets               554.9 um before, 839.3 um after, +284.4 um (262,258 to
+                                    262,543 um in all, +0.1%)
+   longest new or tapped net        81.7 um (the ID decode, ``_010011_``)
+   scan chains                      426 to 427 flip-flops; both new flip-flops on chain 15,
+                                    two core flip-flops moved from chain 15 to chains 12
+                                    and 14, which now invert
+   router markers                   2, as release 3.2
+   ===============================  ==========================================================
+
+.. table:: Slack before and after, sign-off timing (ps)
+
+   ======================  ===============  ===============
+   mode, corner, check     release 3.2      trial1
+   ======================  ===============  ===============
+   func, SS, setup         +21.9            +21.9
+   func, SS, hold          +28.4            +28.4
+   func, TT, setup         +155.4           +155.6
+   func, TT, hold          +16.8            +16.8
+   func, FF, setup         +214.9           +216.7
+   func, FF, hold          +8.3             +8.4
+   shift, SS, setup        +2,269.6         +2,269.5
+   shift, SS, hold         +28.4            +28.4
+   shift, FF, setup        +2,378.2         +2,378.2
+   shift, FF, hold         +8.3             +8.4
+   ======================  ===============  ===============
+
+The worst setup path is release 3.2's, unchanged. The worst hold at FF in
+both modes is an AXI4-Lite input path of release 3.2 (``s_axil_wdata[8]``).
+The trial's own path from ``u_chan_store.chan_error_event`` (clk) through
+the spare AOI22 into the PAIR_DISCARDED flip-flop (axil_clk) is the one that
+a change into the register file from the core domain must watch, and it read
++8.2 ps at FF in the run's first layout, so no delay cell was needed for
+hold. The worst slew at SS is 0.253 ns, on a net of release 3.2, against the
+limit of 0.32 ns. The mean clock arrival at
+the port registers is release 3.2's within 0.1 ps at SS, TT and FF, and
+within 2.5 ps of release 3.0's, against the limit of 5 ps.
+
+What a metal-only change can't do
+---------------------------------
+
+A change needs base layers where the groups within reach lack a kind or a
+count of cells, since a spare can't be resized, moved or swapped. The trial
+needed the AOI22, OAI22, OAI21, XOR2, both NAND2 and both inverters of
+``spare_g16``, so a second change near the register file must use
+``spare_g12`` and the groups beyond it, with longer wires. A new flip-flop on
+axil_clk can only join chain 15, so each one moves a core flip-flop to
+another chain, and the chains that change invert differently. Hold into a
+new flip-flop from the core domain is padded only with the groups' HB1 delay
+cells. Faults in the datapath and the endpoints that Release 3.2 lists under
+about 50 ps at SS are beyond a metal-only change.
+
 Reading the views at chip level
 ===============================
 
@@ -341,7 +700,7 @@ arc to 18 ports, which a chip timer reports as unconstrained:
 and ``s_axil_rresp[1:0]``, which are tied low, and ``scan_en``, which each
 mode holds constant.
 
-.. table:: What the read found, run chipread1
+.. table:: What the read found, run chipread1 (release 3.2: run spare1)
 
    =======  ===============================  ==============  ==========================
    release  route (304 + 8 nets, M1 to M7)   bumps           worst slack, SS / FF
@@ -351,6 +710,7 @@ mode holds constant.
    2.0      clean, 6,550 um                  14 on straps    setup 82.7, hold 16.4 ps
    3.0      clean, 6,537 um                  16 on straps    setup 62.8, hold 6.7 ps
    3.1      clean, 6,537 um                  16 on straps    setup 48.5, hold 10.1 ps
+   3.2      clean, 6,537 um                  16 on straps    setup 66.6, hold 10.2 ps
    =======  ===============================  ==============  ==========================
 
 Setup is the worst at SS and hold at FF, both modes alike. The read counts
@@ -360,7 +720,9 @@ reference register's late arrival for setup and its early arrival for hold.
 On release 3.1 at SS they give ``m_rpt_tvalid`` 69.75 ps of setup where the
 read gives 48.51 ps, and they read the inputs about as much more strictly,
 so the read's output figures are the more conservative ones (run
-chipread1).
+chipread1). Release 3.2's hand-off constraints count from the mean arrival
+as the read does, and agree with it within 0.88 ps at every port (Release
+3.2, above).
 
 Hand-off set
 ============

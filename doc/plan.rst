@@ -1163,3 +1163,132 @@ The timing views of all five releases showed the cause, so all thirty were
 reissued. The chip-level read found no fault in any abstract, so the abstract
 writer and the abstracts stay as they were (``doc/verification.rst``,
 Release 3.1.1; ``runs/release_3_1_1.rst``).
+
+Release 3.2
+===========
+
+Release 3.2 is release 3.1 laid out again with groups of spare cells, so that
+a fault found in a chip can be mended by a change of the metal and via layers
+alone. None of the earlier releases holds a spare cell, and release 1.1's
+change needed new base layers. The RTL and ID (0x43534903), constraints,
+synthesis netlist (the recovery profile), pins, footprint, macro places,
+keep-out, grid, bump map and sign-off power settings are release 3.1's, and so
+are its bars and goals (``signoff/csi_engine_fast_spare.limits.toml``).
+Releases 1.0 to 3.1 stay as they were handed off.
+
+.. table:: Release 3.2 against release 3.1
+
+   ==========================================  ========================  ================================
+   item                                        release 3.1 (run lp3)     release 3.2 (run spare1)
+   ==========================================  ========================  ================================
+   spare cells                                 none                      708 in 41 groups, 1.4% of cells
+   standard-cell power, workload, TT           11.893 mW                 11.984 mW (at most 13.0)
+   cell area (the sign-off's)                  6,645.3 um²               6,713.3 um² (at most 7,430)
+   idle and partial load (of full load)        11.9%, 42.3%              12.4%, 42.5% (at most 15%, 50%)
+   setup at SS, hold at FF (sign-off)          +22.4 ps, +7.2 ps         +21.9 ps, +8.3 ps
+   port-register arrival against release 3.0   within 1.6 ps             within 2.5 ps (limit 5 ps)
+   settings                                    ``config_fast_lp.mk``     ``config_fast_spare.mk``
+   sign-off configuration                      ``csi_engine_fast_lp``    ``csi_engine_fast_spare``
+   ==========================================  ========================  ================================
+
+What the spares can mend
+------------------------
+
+A metal-only change can mend control logic: a status or enable bit of the
+register file, a condition in the state machines of the sequencer, the channel
+ingest or the report encoder, or a constant such as the ID or a reset value. A
+fault in the datapath (the lanes, the Gram unit, the triangular update, the
+scorer's arithmetic and tables) needs new base layers. The sizing case is a
+new sticky status bit with its interrupt enable in the register clock's
+domain: two flip-flops on the axil_clk tree and in the scan chains, and about
+ten gates, within one group's reach of the register file.
+
+Group mix
+---------
+
+The mix was set from the cells of the control units' synthesized netlist, the
+fan-in cones of the registers of ``u_regs``, ``u_sequencer``, ``u_chan_store``
+and ``u_report_tx`` (3,729 cells):
+
+.. table:: Commonest cells of the control cones
+
+   ===============================  =====  ==========================================
+   function                         cells  spare cells of a group
+   ===============================  =====  ==========================================
+   inverter                         1,012  INVx1 (2), with the flip-flops' QN
+   NOR2                             350    NOR2x1 (2)
+   NAND2                            337    NAND2x1 (2)
+   AOI21 and OAI21                  313    OAI21x1 (1)
+   OAI22                            248    OAI22x1 (1)
+   XOR2 and XNOR2                   110    XOR2x1 (1)
+   AOI22                            59     AOI22x1 (1)
+   ===============================  =====  ==========================================
+
+Every group holds two SDFHx1_ASAP7_75t_L (the cell that the scan swap makes
+of a plain flip-flop), two each of NAND2x1, NOR2x1 and INVx1, one each of
+OAI21x1, OAI22x1, AOI22x1 and XOR2x1, one BUFx4, two HB1xp67 (the hold
+repair's delay cell), and a TIEHIx1 and a TIELOx1; every fourth group adds an
+ICGx1. The three-input AND-OR gates are the commonest complex gate in the
+cones, ahead of OAI22 and four times as common as AOI22, so a group gains an
+OAI21 over the plan's first mix; with an inverter it also serves as an
+AOI21. The gates and the buffer are LVT cells of x1 drive or more, since a
+change cannot resize a cell and an RVT gate of the smallest drive takes about
+90 ps at SS into the wire of a 20 um detour. The buffer drives a net of up to
+about 100 um, and the two delay cells pad hold of a spare flip-flop on
+another branch of its clock.
+
+A spare's inputs are tied to its group's tie cells at the level at which the
+cell leaks least in the typical Liberty, found by ``flow/spare_levels.py``
+(NAND2 and OAI21 low, NOR2, INV, AOI22, OAI22 and XOR2 high, the buffer and
+delay cells low, the flip-flop with SE high and D and SI low, the clock gate
+low), and a clock pin is always tied low, so that no spare is a sink of a
+tree. Outputs stay open. Gates, buffers, delay cells, clock gates, ties and
+the tie nets are dont_touch. The flip-flops are left free, since the tree
+builder stops at a dont_touch flip-flop, and the leakage recovery skips them
+by name (``VT_RECOVERY_SKIP``), so they keep their cell.
+
+Grid and reach
+--------------
+
+The spare step (``flow/spare_cells.tcl``) adds the groups once global
+placement stands, ahead of the placement's own hook, and detailed placement
+then legalizes them with their neighbours. The centres come from
+``flow/spare_grid.py``: a diagonal grid whose points stand 19 um apart along
+both diagonals, which reaches every point of the plane within 19 um
+(Manhattan), offset so that the fewest groups remain once points on a macro
+have moved off it and points that reach no cell have gone; then groups are
+added until every register of the control units and the ranker lies within
+17 um. The grid reaches into the array's pin channels (groups 03, 05, 06, 31, 32
+and 35), and the five groups that the control registers add (36 to 40)
+stand by the sequencer and the report encoder in the north-east of the
+logic (around 105, 90 um and 122, 100 um) and by the ingest in the band
+between the array's rows (around 48, 68 um), where those units were placed.
+
+The plan's 36 groups are the bare grid at 19 um; release 3.2 keeps the
+denser cover near the control units, at 41 groups and 708 cells (1.4% of the
+cells, 87.2 um² and 0.59 uW of leakage at TT). On the routed layout every
+logic cell lies within 19.62 um of a group's centre, against the spare
+check's 20 um.
+
+Layout
+------
+
+The flow is release 3.1's with the spare step: release 3.0's pins, the tree's
+latency targets, scan chains by clock gate and hold repair with delay cells.
+The leakage recovery spends no slack on the control units: the fan-in cones
+of the core-domain registers of ``u_regs``, ``u_sequencer``, ``u_chan_store``
+and ``u_report_tx`` (4,357 cells, 2,550 timed data pins) keep their cells,
+and a swap beside one of those paths that costs its endpoint any slack goes
+back (1,969 swaps went back, and no endpoint lost slack). Leakage at SS came
+down from 742 to 540 uW (release 3.1: 699 to 480 uW). Setup at SS is +21.9 ps
+and hold at FF +8.3 ps at sign-off, and the mean clock arrival at the port
+registers lies within 2.5 ps of release 3.0's at SS, TT and FF
+(``runs/release_3_2.rst``).
+
+Thirty-four core-domain endpoints of the control units have less than 50 ps
+of setup at SS, where one spare gate and its detour are not expected to fit.
+Thirty-three are the ingest's power datapath (``u_chan_store.square``,
+``pow0`` and ``pow1``); the other is ``u_report_tx.beat_index_q[2]`` at 45 ps.
+The sequencer, whose conditions gave the review's example at 31.8 ps, has no
+endpoint under 50 ps, and the register file has none in the core domain.
+The integration manual lists them.

@@ -698,6 +698,135 @@ obstructions over the square), the supply step on the bump off its strap,
 and the timing step on the missing port. In shift, setup keeps at least
 2,719 ps in every release.
 
+Release 3.2
+===========
+
+Release 3.2 adds spare cells to release 3.1's layout, so its own checks add
+the spare check, and the checks that count flip-flops learn to leave the
+spares out.
+
+Spare check
+-----------
+
+``scripts/spare_check.tcl`` (``make own-spares``, in release 3.2's own checks
+and in CI on the placed layout) reads the layout and the group's settings
+(``SPARE_GROUP``, ``SPARE_GROUP_EXTRA`` and ``SPARE_EXTRA_EVERY`` in
+``flow/config_fast_spare.mk``, read by make, so there is no second list). It
+prints the count, area and leakage at TT of each kind, every group's centre
+(the mean of its cells' centres) and the largest Manhattan distance from a
+logic cell to the nearest centre, with the cell that sets it. Logic cells are
+all standard cells but spares, taps, fill, decap and ties. It fails on a
+group without one of its kinds (or a fourth group without its clock gate), a
+spare that is not in the mix, a spare output on a net, a spare input off its
+group's tie net or a clock pin off the low one, a tie cell on the wrong net,
+and a distance over 20 um.
+
+.. table:: Spare check on release 3.2 (run spare1)
+
+   ===================================  =======================  =======================
+   figure                               placed                   routed
+   ===================================  =======================  =======================
+   groups, spare cells                  41, 708                  41, 708
+   share of the standard cells          1.5% of 46,275           1.4% of 49,221
+   spare area                           87.17 um²                87.17 um² (1.3%)
+   largest distance to a group          19.60 um                 19.62 um
+   spare leakage at TT                  0.588 uW                 0.588 uW (0.79%)
+   result                               PASS                     PASS
+   ===================================  =======================  =======================
+
+The leakage of each spare is the timer's power of that instance at TT, which
+follows its tie levels (a NAND2x1 with both inputs low reads 377.9 pW, as the
+Liberty's state does), against the block's standard-cell leakage in the same
+session.
+
+``make fast-spare-spare-selftest`` (in CI) writes bad layouts from the good
+one with ``scripts/spare_bad_inputs.py`` and requires each to fail for its
+own reason, and the good one to pass:
+
+.. table:: Bad inputs of the spare check
+
+   ==================  ==========================================  ============================================
+   bad input           change                                      failure
+   ==================  ==========================================  ============================================
+   missing kind        ``spare_g01`` without its XOR2              missing kind: spare_g01 has 0 of 1 xor2
+   connected output    ``spare_g02_nand2_0`` Y on a net            connected output
+   far group           the group whose move strands a cell the     distance over 20 um (34.2 um)
+                       farthest, moved 30 um
+   renamed flip-flop   ``spare_g00_dff_0`` under another name      the scan check: off chain; the clock-gating
+                                                                   check: clock through a tie cell
+   ==================  ==========================================  ============================================
+
+Flip-flop counts
+----------------
+
+A spare flip-flop is on no chain and its clock pin is tied low until a change
+uses it. The scan check now also counts flip-flops: every one must lie on a
+chain, and the spares (``spare_g*``) are left out and counted apart (release
+3.2: 6,820 of 6,820 on a chain, 82 spares left out). The clock-gating share
+leaves out the spare flip-flops whose clock pin is still on their group's low
+tie (98.2%, 6,696 of 6,820). The SLVT share, the cell count, the cell area and
+the power include the spares. The scan check's new count was run on the
+routed layouts of releases 1.0 to 3.1 (run release10's build) and found every
+flip-flop on a chain, with no spare.
+
+Equivalence and RTL checks on the spares
+----------------------------------------
+
+The sign-off's equivalence and RTL checks met unread flip-flops clocked from
+a tie cell for the first time in release 3.2. Both passed on the first run
+(run spare1): the equivalence check in 192 s and the RTL check in 924 s, with
+the same notes as release 3.1. The project's own equivalence run of the
+placed netlist against the RTL passed as well, with the spares among the
+candidate's dropped instances.
+
+Port budgets against the chip-level read
+----------------------------------------
+
+``make own-budget-arrival`` (in release 3.2's own checks, in place of the
+comparison with the project's constraints) times release 3.2's hand-off
+constraints on the hand-off DEF and parasitics, without their input
+drivers, and the chip-level read of the committed views, port by port at SS
+and FF in both modes, each side in a session of its own, and fails where a
+port's slack differs by more than 2 ps. Both count from the mean clock
+arrival at the registers, so they differ only by the views' own error: 0.88
+ps at SS and 0.56 ps at FF (run spare1). ``make fast-spare-budget-selftest``
+writes hand-off constraints against the reference register on the same
+layout and sees the check fail on the gaps alone (30.57 ps at SS, 15.67 ps
+at FF). The hand-off constraints no longer equal the project's constraints,
+which count from the reference register, so the comparison with them
+(``own-handoff-sdc``) is left out for release 3.2.
+
+The chip-level read's selftest (``make chip-read-selftest``, in CI) gains a
+fifth bad input: the routed top of the bump test with an M8 VDD strap across
+the block (``scripts/chip_bad_top.py``). The supply step fails on it with
+``FAIL supply: VDD wire ... of the top runs over the block``, and a case
+that names its expected FAIL line fails the selftest if it fails for another
+reason. Release 3.2's read passes (clean route, 16 bumps on their straps,
+setup 66.6 ps at SS, hold 10.2 ps at FF).
+
+Metal-only trial
+----------------
+
+The trial's checks (``make trial-checks``) are the sign-off's frozen,
+equivalence, timing and electrical checks on
+``signoff/csi_engine_fast_spare_trial.toml``, each in a run of its own with
+its own output folder, and the own scan and port-arrival checks on the
+trial's layout and chain order (``runs/trial_3_2.rst``). The mapping checks
+itself by simulation: every register that the change names must take the
+next-state function that the change description gives, and every other
+register input, macro input and output port must keep its function. ``make
+trial-map-selftest`` sees it fail on a gate that reads the wrong polarity and
+on a register input that a change moves without saying so.
+
+Control endpoints
+-----------------
+
+``scripts/control_endpoints.tcl`` (``make fast-spare-control-endpoints``)
+lists the data pins of the control units' core-domain registers with less
+than 50 ps of setup at SS on the routed layout, for the integration manual.
+The leakage recovery reports the slack of those endpoints before and after
+its swaps, and fails no run by it; in run spare1 no endpoint lost slack.
+
 Not covered
 ===========
 
@@ -728,6 +857,13 @@ Not covered
   without top-level wire parasitics, and names a missing access point only
   in OpenROAD's wording; the project's router reports such a pin as a
   routing violation.
+* Release 3.2's trial ran the sign-off's frozen, equivalence, timing,
+  electrical, routing and structure checks, not its DRC, LVS, power, IR
+  drop, bench or gate-level simulation, and the bench has no test of
+  PAIR_DISCARDED; the trial's function is not released.
+* Release 3.2's hand-off constraints count from the mean arrival and are
+  compared with the chip-level read, not with the project's constraints,
+  which count from the reference register.
 * The unit activity checks count reciprocal square roots, entry clocks and
   operand loads in each slot, not the cycle of each within the slot.
 * The reset check applies both resets together from X. Each reset alone, in
