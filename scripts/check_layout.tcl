@@ -560,11 +560,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     lappend lengths $length
 }
+# An unused spare (CHECK_UNCLOCKED_SPARES names them) has its clock pin on its group's low tie and stands
+# on no chain until a change uses it.
+proc unused_spare {inst} {
+    if {![dict exists $::settings CHECK_UNCLOCKED_SPARES]} {
+        return 0
+    }
+    if {![string match [dict get $::settings CHECK_UNCLOCKED_SPARES] [$inst getName]]} {
+        return 0
+    }
+    set clock [$inst findITerm CLK]
+    expr {$clock ne "NULL" && [$clock getNet] ne "NULL" && [regexp {^spare_g[0-9]+_lo$} [[$clock getNet] getName]]}
+}
+
 set scan_flops 0
 set plain_flops 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [unused_spare $inst]} {
+        incr spares
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
         if {![dict exists $seen [$inst getName]]} {
             incr scan_faults
@@ -585,7 +601,7 @@ if {[llength $lengths] == $chains && [tcl::mathfunc::max {*}$lengths] - [tcl::ma
     incr scan_faults
 }
 if {$scan_faults == 0} {
-    pass "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] over $scan_flops flip-flops, $crossings clock crossings through $latches lock-up latches"
+    pass "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] over $scan_flops flip-flops, $crossings clock crossings through $latches lock-up latches[expr {$spares > 0 ? ", $spares unused spare flip-flops left out" : ""}]"
 }
 
 # scan enables
@@ -593,6 +609,7 @@ set enable_faults 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+    if {[unused_spare $inst]} continue
     set net [[$inst findITerm SE] getNet]
     set source ""
     set inversions 0
