@@ -81,6 +81,13 @@ Ports
                                                           2,000 in shift
    =====================  =====  =====  ========  ======  ===================  ===========================
 
+A budget is the time outside the block, counted from the clock's mean
+arrival at the block's registers at each corner, which the integration
+manual gives for each release. Release 3.2's hand-off constraints and the
+chip-level read count from that arrival; those of releases 1.0 to 3.1 count
+from one reference register, and the integration manual lists the
+difference.
+
 Every input is captured in a register next to its pin, and every output comes
 from a register next to its pin, ANDed with the registered reset flag where it
 is a valid or ready. In the RTL scan_out is tied low and scan_in is unread;

@@ -767,7 +767,11 @@ leaves out the spare flip-flops whose clock pin is still on their group's low
 tie (98.2%, 6,696 of 6,820). The SLVT share, the cell count, the cell area and
 the power include the spares. The scan check's new count was run on the
 routed layouts of releases 1.0 to 3.1 (run release10's build) and found every
-flip-flop on a chain, with no spare.
+flip-flop on a chain, with no spare. The layout check
+(``scripts/check_layout.tcl``) leaves a spare flip-flop or clock gate out of
+its chain and scan-enable checks while its clock pin is on its group's low
+tie, and counts it apart (82 in release 3.2); a spare that a change uses is
+checked as any other flip-flop.
 
 Equivalence and RTL checks on the spares
 ----------------------------------------
