@@ -8,7 +8,9 @@ spare and tie cells of release 3.2's routed database with ``make
 trial-layout`` (``fast_spare/trial/trial.mk``) at four threads, on the
 scripts of commit 5611518 (then uncommitted) and release 3.2's layout of
 commit 7ea1dd0, which a rebuild gave byte for byte. The
-layout stages took 40 s. The sign-off's checks then ran one at a time, each
+layout stages took 40 s. Run again from the committed scripts (``make
+trial-layout``, 66 s beside another run), the stages gave the same
+``6_final.def`` byte for byte (md5 08e2e92f...). The sign-off's checks then ran one at a time, each
 with ``--only`` and its own ``--out`` on
 ``signoff/csi_engine_fast_spare_trial.toml``, and the own checks of the
 chains and the port-register arrival ran through the Makefile's generic
