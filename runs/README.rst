@@ -41,6 +41,11 @@ Runs
    views1     commit e0ecd5b  views          n/a       n/a       n/a        n/a       n/a  17,449      n/a
    chipread1  commit 740804c  chip read      n/a       n/a       n/a        0         0    n/a         n/a
    release10  commit 740804c  release PASS   +22.4     0         +7.2       0         0    17,449      48,878
+   spare1     commit 7ea1dd0  release PASS   +21.9     0         +8.3       0         0    17,449      49,221
+   budget1    commit b86219c  hand-off       n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   trial1     commit 5611518  metal-only     +21.9     0         +8.4       n/a       0    17,449      49,221
+   release11  commit b86219c  stopped        n/a       n/a       n/a        n/a       n/a  17,449      n/a
+   release12  commit a44c39f  disk full      +21.9     0         +8.3       0         0    17,449      49,221
    =========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -94,7 +99,20 @@ reissued the timing views of all five releases from their unchanged
 layouts, chipread1 read every release's committed views in a top of its own
 (its overflow and DRC columns are the top's routing, the same in all five),
 and release10 rebuilt and signed off all five releases in one ``make
-signoff`` to its end in 104 minutes; its row gives release 3.1. WNS
+signoff`` to its end in 104 minutes; its row gives release 3.1.
+``release_3_2.rst`` is release 3.2, release 3.1's netlist with spare cells:
+spare1 chose the groups at global placement and is the release layout,
+signed off at the release bars, budget1 measured the port budgets' clock
+arrival for the hand-off constraints, release11 was a first ``make
+signoff`` of all six, stopped when CI's test found release 3.2's layout
+check failing on the spares, and release12 rebuilt all six layouts byte for
+byte in one ``make signoff`` that ended on a full disk after three
+sign-offs, the other three and their checks run again in the same build
+folder; its row gives release 3.2.
+``trial_3_2.rst`` is trial1, the metal-only change on release 3.2's spares
+in a scratch build, judged by the sign-off's frozen, equivalence and timing
+checks each in a run of its own (its overflow column is n/a, since only the
+changed nets were routed, in a scratch design). WNS
 and hold of x5 and lp1 are the sign-off's slack checks alone; at r1 WNS is
 the router's estimate at global route.
 
