@@ -916,8 +916,8 @@ traffic, is tested by the testbench on the RTL and on the netlists.
                     the ranker and the report buffer are emptied.     with the same ``rst_n``, since a report cut
                     ``s_chan_tready`` and ``m_rpt_tvalid`` are low    short ends without TLAST. Restart the channel
                     from edge 1. REPORT_COUNT and DISCARD_COUNT       source at a pair start after the release,
-                    clear. The committed configuration,               because beats offered during the reset are not
-                    CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS     taken.
+                    clear. The committed configuration,               because beats taken up to edge 1 of the
+                    CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS     assertion are lost.
                     sticky bits are kept.
    ``axil_rst_n``   Every register returns to its reset value, so     Reset the AXI4-Lite master with it, since a
                     the engine is disabled and no configuration is    transfer in flight is lost. The ready and valid

@@ -8,19 +8,21 @@ engine is enabled, and sends one report for each pair on a second
 AXI4-Stream. Software configures it over AXI4-Lite. The numeric definitions
 are in ``doc/plan.rst``.
 
-Four releases share this interface. Release 1.1 adds each point's channel
+Every release shares this interface. Release 1.1 adds each point's channel
 power to the report as a sixth beat, and has its own block identifier.
 Release 2.0 is release 1.1 in a smaller outline, with release 1.1's
 identifier. Release 3.0 is release 1.1 at the faster clock of the speed
 grade (1,228.80 MHz core, 614.40 MHz registers) with an identifier of its
-own. Every latency that this document gives in cycles, and every cycle
-figure of the search, is the same in releases 1.1 and 3.0, so in time they
-are shorter by 40/36 in release 3.0. All else is the same in all four.
+own. Releases 3.1 and 3.2, the current one, keep release 3.0's interface,
+clocks and ID 0x43534903. Every latency that this document gives in cycles,
+and every cycle figure of the search, is the same in releases 1.1 and 3.0, so
+in time they are shorter by 40/36 in release 3.0. All else is the same in
+every release.
 
 .. table:: Differences between the releases
 
    ==================  ==========================  ==========================================  ======================
-   item                release 1.0                 releases 1.1 and 2.0                        release 3.0
+   item                release 1.0                 releases 1.1 and 2.0                        releases 3.0 to 3.2
    ==================  ==========================  ==========================================  ======================
    report length       five beats, TLAST on beat   six beats, TLAST on beat 5                  as release 1.1
                        4
@@ -98,8 +100,9 @@ Channel stream
 
 A point is one packet of 32·P beats, in subband order and within a subband in
 port order, so beat n carries subband ``n / P`` and port ``n mod P``. TLAST
-marks the last beat. ``s_chan_tuser[0]`` gives the point (0 or 1) on every
-beat. ``s_chan_tuser[1]`` is set on the first beat of a pair and on no other
+marks the last beat. ``s_chan_tuser[0]`` gives the point (0 or 1). It is
+read on each packet's first beat and ignored on its other beats.
+``s_chan_tuser[1]`` is set on the first beat of a pair and on no other
 beat. A pair is two packets, one of each point, in either order, the first
 of them starting with the pair-start bit.
 
@@ -117,23 +120,27 @@ of the point's four channel macros.
    case                                       outcome
    =========================================  ==========================================
    no configuration committed                 s_chan_tready stays low
-   beat while waiting for a pair start,       discarded (counted once per packet)
-   without the pair-start bit
+   beat while waiting for a pair start,       discarded; counted once per packet in
+   without the pair-start bit                 DISCARD_COUNT, and raises CHAN_ERROR
    pair-start beat at any time before the     the partial pair is discarded and counted,
    pair is complete                           and this beat starts a new pair
-   second packet with the first one's point   discarded with the pair; wait for a pair
+   second packet with the first one's point   discarded with the pair. The rest of that
+                                              packet is discarded without another
+                                              count, and the ingest waits for a pair
                                               start
-   TLAST before 32·P beats, or no TLAST on    the pair is discarded and counted; the
-   beat 32·P                                  ingest waits for a pair start
+   TLAST before 32·P beats, or no TLAST on    the pair is discarded and counted. The
+   beat 32·P                                  rest of that packet is discarded without
+                                              another count, and the ingest waits for
+                                              a pair start
    last beat of the second point              the pair is complete
    =========================================  ==========================================
 
-A discarded pair raises ``STATUS.chan_error`` and adds one to
-``DISCARD_COUNT``. A complete pair is protected until the search's last read
-of the channel macros: s_chan_tready falls in the cycle after the completing
-beat is accepted, and any beat accepted in that cycle is held in the ingest
-and written after the last read. The store then accepts the next pair while
-the search finishes.
+Every discard, of a pair or of a packet while waiting, raises CHAN_ERROR and
+adds one to DISCARD_COUNT. A complete pair is protected until the search's
+last read of the channel macros: s_chan_tready falls in the cycle after the
+completing beat is accepted, and any beat accepted in that cycle is held in
+the ingest and written after the last read. The store then accepts the next
+pair while the search finishes.
 
 Report stream
 =============
@@ -193,7 +200,7 @@ Registers
 Addresses are byte offsets of 32-bit registers, and address bits 1:0 are
 ignored. Writes with any strobe low are applied to the bytes whose strobe is
 set. Unmapped addresses read zero and answer OKAY; writes to them are
-ignored.
+ignored. Bits outside the fields read 0 and ignore writes.
 
 .. table:: Register map
 
@@ -201,7 +208,8 @@ ignored.
    offset  name           access  reset       fields
    ======  =============  ======  ==========  =================================================
    0x00    ID             RO      0x43534901  block identifier (0x43534902 in releases
-                                              1.1 and 2.0, 0x43534903 in release 3.0)
+                                              1.1 and 2.0, 0x43534903 in releases 3.0 to
+                                              3.2)
    0x04    CTRL           RW      0x0         bit 0 ENABLE
    0x08    COMMIT         RW      0x0         write bit 0 = 1 to commit; reads bit 0
                                               CONFIG_VALID
@@ -216,8 +224,8 @@ ignored.
    0x20    P1_CFG         RW      0x7         as P0_CFG
    0x24    P1_BEAMS       RW      0xFFFF      as P0_BEAMS
    0x28    REPORT_COUNT   RO      0x0         bits 15:0 reports sent since a core reset
-   0x2C    DISCARD_COUNT  RO      0x0         bits 15:0 discarded pairs since a core reset,
-                                              saturating
+   0x2C    DISCARD_COUNT  RO      0x0         bits 15:0 discards since a core reset (pairs,
+                                              and packets while waiting), saturating
    ======  =============  ======  ==========  =================================================
 
 NOISE_VAR, P0_CFG, P0_BEAMS, P1_CFG and P1_BEAMS are staging registers. A
@@ -225,13 +233,37 @@ write of 1 to COMMIT bit 0 copies all five into the committed configuration
 and sets CONFIG_VALID. The committed configuration and CONFIG_VALID are kept
 in the AXI4-Lite domain and are cleared only by axil_rst_n, so they survive a
 core reset, and a commit made while the core is in reset takes effect after
-it. Beam bits at or above NB are ignored. For a 4-port point only beams 0 to 7
-exist.
+it. Beam bits at or above NB are ignored by the search. All 16 bits of a beam
+mask are kept and read back. For a 4-port point only beams 0 to 7 exist.
 
-``irq`` is registered. It is high, one axil_clk cycle after the cause, while
-any bit of STATUS[1:0] is set together with its bit in IRQ_ENABLE.
-REPORT_SENT is set when a report's last beat is transferred. REPORT_COUNT
-wraps at 16 bits.
+.. table:: STATUS bits
+
+   ===  ==============  ===========================================  ===========================================
+   bit  name            set                                          cleared
+   ===  ==============  ===========================================  ===========================================
+   0    REPORT_SENT     at the first axil_clk edge after the clk     by a write of 1
+                        edge at which a report's last beat is
+                        transferred
+   1    CHAN_ERROR      at the first axil_clk edge after the ingest  by a write of 1
+                        takes a discarding beat, which is one clk
+                        cycle after the beat is accepted, or after
+                        the store's release for a beat held during
+                        the protection
+   8    BUSY            at the clk edge at which a search starts     at the clk edge before its result is
+                                                                     loaded into the report buffer, after any
+                                                                     wait of the result in the ranker
+   9    PAIR_STORED     at the second clk edge after the completing  at the store's release, the clk edge at
+                        beat is accepted                             which s_chan_tready rises again while a
+                                                                     configuration is committed
+   10   REPORT_PENDING  at the clk edge at which the report buffer   at the clk edge at which its last beat is
+                        is loaded                                    transferred
+   ===  ==============  ===========================================  ===========================================
+
+BUSY falls one clk cycle before REPORT_PENDING rises, so a read taken at the
+edge that loads the report buffer finds both clear. ``irq`` is registered. It
+is high while any bit of STATUS[1:0] is set together with its bit in
+IRQ_ENABLE, and follows STATUS[1:0] and IRQ_ENABLE by one axil_clk cycle.
+REPORT_COUNT wraps at 16 bits.
 
 Order of requests
 =================
@@ -261,7 +293,8 @@ The slave takes one transaction at a time. A write needs both AWVALID and
 WVALID. When they are sampled high at edge k, AWREADY and WREADY are high for
 the one cycle after edge k+1, and the write is taken at edge k+2. BVALID
 rises at that edge, so it is high in the cycle after edge k+2. A read is
-taken the same way with ARREADY, and RVALID follows.
+taken the same way with ARREADY, and RVALID rises at the take edge, as BVALID
+does.
 When a read and a write are both pending, the read is taken first. BRESP and
 RRESP are always OKAY.
 
@@ -296,15 +329,28 @@ REPORT_COUNT and DISCARD_COUNT return to zero. In release 1.1 it also clears
 both copied power fields and the report buffer's power word to zero, and the
 next report carries the fields of the pair whose search starts after the
 reset. The committed configuration,
-CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS sticky bits are kept. After the
-reset the ingest waits for a pair-start beat.
+CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS sticky bits are kept. A beat
+taken at edge 0 or 1 of an rst_n assertion is lost with the store. A beat
+taken at edge 1 reaches the ingest as the ingest clears, and has no effect.
+After the reset the ingest waits for a pair-start beat.
 
 An AXI4-Lite reset alone returns every register to its reset value, so the
 engine is disabled and no configuration is committed. A search in progress
 finishes with its pair's configuration and its report is sent, with its power
 fields in release 1.1, since the copied fields are core registers that an
-AXI4-Lite reset does not touch. The ingest
-stops accepting beats until the next commit, and a pair that is already
-complete waits for ENABLE.
+AXI4-Lite reset does not touch. A pair that is already complete waits for
+ENABLE.
+
+For the channel stream, clk edges count from edge 0 of the axil_rst_n
+assertion, the axil_clk edge that first samples axil_rst_n low.
+s_chan_tready stays high through clk edge 5 and then low until the next
+commit. A pair-start beat taken up to clk edge 4 starts a pair with the
+previous configuration. A pair-start beat taken at clk edge 5 starts no
+pair, and is discarded and counted. A pair in its ingest keeps its
+configuration, and continues after the next commit.
+
+A core event (a report's last beat transferred, or a discarding beat taken
+by the ingest) at a clk edge before axil_clk edge 1 of the axil_rst_n release
+leaves STATUS clear. From edge 1 on, it sets its bit.
 
 No port accepts a transfer while the logic behind it is in reset.

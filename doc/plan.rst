@@ -413,6 +413,11 @@ a write returns the old word, and there is no write mask. Every chip enable is
 low from the edge that clears the core logic in a core reset until that logic
 runs again, so no macro is accessed during the reset.
 
+The macros have one typical view for timing and power. Timing at SS and FF
+takes it with a 10% derate, twice the cells' 5%, so setup at SS, hold at FF,
+power and IR drop computed with it are estimates. The tables mark them
+(est.), and the text gives the macro power and the IR drop as estimated.
+
 Clocks, resets and test
 =======================
 
@@ -793,9 +798,9 @@ columns, at x = 7.56, 50.76, 93.96 and 137.16 um, and VDD takes three, at
 x = 32.36, 75.56 and 118.76 um. The two rows stand at y = 27.92 and 77.92 um,
 25.76 um inside the core's south and north edges, and each bump feeds its
 strap at three points 6 um apart under its 16 um pad. With 1.5 mW for each
-SRAM, the static drop of the first routed layout (run compact2) was 2.02% on
-VDD and 1.41% on VSS, within 3% per rail, so the strap offset needed no
-setting of its own.
+SRAM, the static drop of the first routed layout (run compact2) was an
+estimated 2.02% on VDD and 1.41% on VSS, within 3% per rail, so the strap
+offset needed no setting of its own.
 
 Placement
 ---------
@@ -977,12 +982,12 @@ The grid and the bump map are release 1.0's. A macro's power is dynamic, so
 at 1,228.80 MHz the specification's 1.5 mW for each accessed SRAM becomes
 1.667 mW. The sign-off configuration adds to each instance what its Liberty
 figures fall short of that (1.522 mW on each channel macro and 1.330 mW on
-each A-block macro, from the least-used instances' 0.145 and 0.337 mW), and
-the testbench's workload runs at 813.80 ps for the activity. The drop of the
-first routed layout decided the strap plan: 1.98% on VDD and 2.31% on VSS
-(run fast1, release 1.1: 1.91% and 2.29%), within 3% on each rail, so the
-M5 to M8 strap pitch and the M9 pitch keep release 1.0's values and the
-grade has no grid setting of its own.
+each A-block macro, from the least-used instances' estimated 0.145 and
+0.337 mW), and the testbench's workload runs at 813.80 ps for the activity.
+The drop of the first routed layout decided the strap plan: an estimated
+1.98% on VDD and 2.31% on VSS (run fast1, release 1.1: 1.91% and 2.29%),
+within 3% on each rail, so the M5 to M8 strap pitch and the M9 pitch keep
+release 1.0's values and the grade has no grid setting of its own.
 
 Release 3.1
 ===========
@@ -1002,14 +1007,14 @@ four byte for byte.
    ==========================================  ========================  ==========================
    item                                        release 3.0 (run fast1)   release 3.1 (run lp3)
    ==========================================  ========================  ==========================
-   standard-cell power at full load, TT        14.16 mW                  11.96 mW (at most 13.0)
-   partial load, idle (of full load)           5.88 mW (41.5%),          5.06 mW (42.3%),
+   standard-cell power, full load, TT (est.)   14.16 mW                  11.96 mW (at most 13.0)
+   partial load, idle, of full load (est.)     5.88 mW (41.5%),          5.06 mW (42.3%),
                                                1.50 mW (10.6%)           1.43 mW (11.9%)
    cell area (the sign-off's, without taps)    7,664.0 um²               6,645.3 um² (at most 7,430)
    cells, placed with trees                    53,021                    48,878
    hold buffers                                4,344                     2,117
    clock gates, inferred and instantiated      607 and 154               97 and 154
-   setup at SS, hold at FF (sign-off)          +21.1 ps, +6.6 ps         at least +10 and +5 ps
+   setup at SS, hold at FF, sign-off (est.)    +21.1 ps, +6.6 ps         at least +10 and +5 ps
    synthesis profile                           default                   recovery
    settings                                    ``flow/config_fast.mk``   ``flow/config_fast_lp.mk``
    sign-off configuration                      ``csi_engine_fast.toml``  ``csi_engine_fast_lp.toml``
@@ -1112,10 +1117,10 @@ Power and area budget
    ======================================  ============  ==============  ================
    item                                    release 3.0   release 3.1     change
    ======================================  ============  ==============  ================
-   combinational cells                     7.61 mW       5.89 mW         -1.72 mW
-   flip-flops                              3.97 mW       4.04 mW         +0.07 mW
-   clock network                           2.57 mW       2.03 mW         -0.55 mW
-   standard cells                          14.16 mW      11.96 mW        -2.20 mW (15.5%)
+   combinational cells (est.)              7.61 mW       5.89 mW         -1.72 mW
+   flip-flops (est.)                       3.97 mW       4.04 mW         +0.07 mW
+   clock network (est.)                    2.57 mW       2.03 mW         -0.55 mW
+   standard cells (est.)                   14.16 mW      11.96 mW        -2.20 mW (15.5%)
    cell area                               7,664.0 um²   6,645.3 um²     -1,018.7 um²
    ======================================  ============  ==============  ================
 
@@ -1182,10 +1187,10 @@ Releases 1.0 to 3.1 stay as they were handed off.
    item                                        release 3.1 (run lp3)     release 3.2 (run spare1)
    ==========================================  ========================  ================================
    spare cells                                 none                      708 in 41 groups, 1.4% of cells
-   standard-cell power, workload, TT           11.893 mW                 11.984 mW (at most 13.0)
+   standard-cell power, workload, TT (est.)    11.893 mW                 11.984 mW (at most 13.0)
    cell area (the sign-off's)                  6,645.3 um²               6,713.3 um² (at most 7,430)
-   idle and partial load (of full load)        11.9%, 42.3%              12.4%, 42.5% (at most 15%, 50%)
-   setup at SS, hold at FF (sign-off)          +22.4 ps, +7.2 ps         +21.9 ps, +8.3 ps
+   idle and partial load, of full load (est.)  11.9%, 42.3%              12.4%, 42.5% (at most 15%, 50%)
+   setup at SS, hold at FF, sign-off (est.)    +22.4 ps, +7.2 ps         +21.9 ps, +8.3 ps
    port-register arrival against release 3.0   within 1.6 ps             within 2.5 ps (limit 5 ps)
    settings                                    ``config_fast_lp.mk``     ``config_fast_spare.mk``
    sign-off configuration                      ``csi_engine_fast_lp``    ``csi_engine_fast_spare``
