@@ -118,5 +118,6 @@ endif
 # the spare check, its bad layouts and the spare map
 include fast_spare/spares.mk
 
-# the metal-only trial on release 3.2
+# metal-only changes on release 3.2, and the trial of that flow
+include fast_spare/metal/metal_change.mk
 include fast_spare/trial/trial.mk

@@ -21,7 +21,7 @@ keep = ["base_layers", "pins", "outline"]
 reason = "the trial maps its change onto the spare and tie cells of release 3.2's routed database and routes only the nets whose pins change"
 
 # Bounds of the change: no cell is added, removed, moved or resized, and only the 49 nets with new or moved
-# pins that fast_spare/trial/map_change.py lists are routed again.
+# pins that fast_spare/metal/map_change.py lists are routed again.
 [[goal]]
 figure = "cells_added"
 max = 0

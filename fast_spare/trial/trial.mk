@@ -12,8 +12,6 @@ TRIAL_FLOW := $(CURDIR)/$(TRIAL)/flow
 TRIAL_RESULTS := $(TRIAL_FLOW)/results/asap7/csi_engine/base
 TRIAL_REPORTS := $(TRIAL_FLOW)/reports/asap7/csi_engine/base
 TRIAL_WORK := $(TRIAL)/change
-TRIAL_BASE_ORDER := $(FAST_SPARE_FLOW)/reports/asap7/csi_engine/base/scan_chains.txt
-TRIAL_LIBERTY := $(filter-out %SRAM% %FAKE%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*))
 
 # the variables under which the release 1.0 targets synthesize the copy and check the trial's layout
 TRIAL_OVERRIDES = ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) CONFIG=$(TRIAL_CONFIG) RTL="$(TRIAL_RTL)" \
@@ -27,8 +25,6 @@ ifeq ($(NETLIST),$(ECO_BASE_NETLIST))
 	trial-port-arrival trial-checks trial-map-selftest
 
 trial = $(MAKE) --no-print-directory $(TRIAL_OVERRIDES)
-trial_settings = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FAST_SPARE_SETTINGS) \
-	WORK_HOME=$(TRIAL_FLOW) $(addprefix print-,$(1)) | sed 's/^[A-Z_]*: //')
 
 # the patched copy of release 3.0's sources
 $(TRIAL)/tree.sha256: $(FAST_SRC)/applied FORCE
@@ -49,42 +45,13 @@ trial-tree: $(TRIAL_SRC)/applied
 trial-synth: trial-tree
 	$(trial) synth
 
-# 1. the change mapped onto the spares of the routed database, as edits of its connections
-$(TRIAL_WORK)/edits.txt: $(TRIAL_CHANGE) fast_spare/trial/map_change.py $(FAST_SPARE_RESULTS)/6_final.def $(TRIAL_BASE_ORDER)
-	mkdir -p $(TRIAL_WORK) $(TRIAL_REPORTS)
-	python3 fast_spare/trial/map_change.py $(TRIAL_CHANGE) $(FAST_SPARE_RESULTS)/6_final.def $(TRIAL_BASE_ORDER) \
-		$(TRIAL_WORK) $(TRIAL_LIBERTY) | tee $(TRIAL_WORK)/map.log
-	cp $(TRIAL_WORK)/scan_chains.txt $(TRIAL_REPORTS)/scan_chains.txt
+# the change on the spares of release 3.2's routed database, and the database and netlist of the result
+$(eval $(call metal_change,$(TRIAL_WORK),$(TRIAL_REPORTS),$(TRIAL_CHANGE)))
 
-# 2. the edits on the routed database
-$(TRIAL_WORK)/edited.def: $(TRIAL_WORK)/edits.txt fast_spare/trial/apply_edits.tcl $(FAST_SPARE_RESULTS)/6_final.odb
-	TRIAL_BASE_ODB=$(FAST_SPARE_RESULTS)/6_final.odb TRIAL_EDITS=$(TRIAL_WORK)/edits.txt \
-		TRIAL_PATCHED_ODB=$(TRIAL_WORK)/edited.odb TRIAL_PATCHED_DEF=$@ \
-		$(OPENROAD_EXE) -threads $(THREADS) -exit fast_spare/trial/apply_edits.tcl > $(TRIAL_WORK)/edits.log 2>&1 || \
-		{ tail -20 $(TRIAL_WORK)/edits.log; exit 1; }
-	grep '^Trial:' $(TRIAL_WORK)/edits.log
-
-# 3. the changed nets routed in a scratch design in which every other net is held
-$(TRIAL_WORK)/routed.def: $(TRIAL_WORK)/edited.def fast_spare/trial/route_changed.tcl
-	TRIAL_LEFS="$(call trial_settings,TECH_LEF SC_LEF ADDITIONAL_LEFS)" TRIAL_PATCHED_DEF=$< \
-		TRIAL_NETS=$(TRIAL_WORK)/nets.txt TRIAL_ROUTE_DRC=$(TRIAL_REPORTS)/route_drc.rpt TRIAL_ROUTED_DEF=$@ \
-		MIN_ROUTING_LAYER=$(call trial_settings,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call trial_settings,MAX_ROUTING_LAYER) \
-		MIN_CLK_ROUTING_LAYER=$(call trial_settings,MIN_CLK_ROUTING_LAYER) \
-		$(OPENROAD_EXE) -threads $(THREADS) -exit fast_spare/trial/route_changed.tcl > $(TRIAL_WORK)/route.log 2>&1 || \
-		{ tail -20 $(TRIAL_WORK)/route.log; exit 1; }
-	grep -E '^Trial:|DRT-9910' $(TRIAL_WORK)/route.log || true
-
-# 4. their wiring in the edited DEF, and the database and netlist of the result
-$(TRIAL_RESULTS)/6_final.def: $(TRIAL_WORK)/routed.def fast_spare/trial/splice_nets.py
+$(TRIAL_RESULTS)/6_final.def: $(TRIAL_WORK)/spliced.def fast_spare/metal/final.tcl
 	mkdir -p $(TRIAL_RESULTS)
-	python3 fast_spare/trial/splice_nets.py $(TRIAL_WORK)/edited.def $< $(TRIAL_WORK)/nets.txt \
-		$(FAST_SPARE_RESULTS)/6_final.def $@ > $(TRIAL_REPORTS)/splice.txt
-	tail -1 $(TRIAL_REPORTS)/splice.txt
-	TRIAL_LEFS="$(call trial_settings,TECH_LEF SC_LEF ADDITIONAL_LEFS)" TRIAL_DEF=$@ TRIAL_ODB=$(TRIAL_RESULTS)/6_final.odb \
-		TRIAL_NETLIST=$(TRIAL_RESULTS)/6_final.v TRIAL_DRC=$(TRIAL_REPORTS)/final_drc.rpt \
-		$(OPENROAD_EXE) -threads $(THREADS) -exit fast_spare/trial/final.tcl > $(TRIAL_WORK)/final.log 2>&1 || \
-		{ tail -20 $(TRIAL_WORK)/final.log; exit 1; }
-	echo "Trial: $$(grep -c '^violation type' $(TRIAL_REPORTS)/final_drc.rpt || true) markers of the router's rule check"
+	cp $< $@
+	$(call metal_database,$@,$(TRIAL_RESULTS)/6_final.odb,$(TRIAL_RESULTS)/6_final.v,$(TRIAL_REPORTS)/final_drc.rpt,$(TRIAL_WORK)/final.log)
 
 trial-layout: fast-spare-route
 	$(MAKE) --no-print-directory $(TRIAL_RESULTS)/6_final.def
@@ -127,8 +94,8 @@ trial-map-selftest:
 		$(TRIAL_CHANGE) > $(TRIAL_SELFTEST)/polarity.change
 	sed 's/^connect u_regs.irq_q D = irq_d$$/&\nconnect u_regs.error_q D = irq_d/' $(TRIAL_CHANGE) > $(TRIAL_SELFTEST)/unsaid.change
 	@for case in polarity unsaid; do \
-		if python3 fast_spare/trial/map_change.py $(TRIAL_SELFTEST)/$$case.change $(FAST_SPARE_RESULTS)/6_final.def \
-			$(TRIAL_BASE_ORDER) $(TRIAL_SELFTEST)/$$case $(TRIAL_LIBERTY) > $(TRIAL_SELFTEST)/$$case.log; then \
+		if python3 fast_spare/metal/map_change.py $(TRIAL_SELFTEST)/$$case.change $(FAST_SPARE_RESULTS)/6_final.def \
+			$(METAL_BASE_ORDER) $(TRIAL_SELFTEST)/$$case $(METAL_LIBERTY) > $(TRIAL_SELFTEST)/$$case.log; then \
 			echo "FAIL trial_map_selftest: the $$case change passed"; exit 1; fi; \
 		grep '^FAIL' $(TRIAL_SELFTEST)/$$case.log; \
 	done

@@ -1,4 +1,4 @@
-read_db $::env(TRIAL_BASE_ODB)
+read_db $::env(CHANGE_BASE_ODB)
 set block [ord::get_db_block]
 
 # Spare gates and the group ties are dont_touch, so each is freed for its edit and held again after it.
@@ -9,7 +9,7 @@ proc with_touch {object script} {
     $object setDoNotTouch $held
 }
 
-set edits [open $::env(TRIAL_EDITS)]
+set edits [open $::env(CHANGE_EDITS)]
 set count 0
 while {[gets $edits line] >= 0} {
     set fields [split $line "\t"]
@@ -23,7 +23,7 @@ while {[gets $edits line] >= 0} {
             set inst [$block findInst $inst_name]
             set net [$block findNet $net_name]
             if {$inst eq "NULL" || $net eq "NULL"} {
-                utl::error FLW 980 "Trial: no instance $inst_name or net $net_name."
+                utl::error FLW 980 "Change: no instance $inst_name or net $net_name."
             }
             set iterm [$inst findITerm $pin_name]
             set old [$iterm getNet]
@@ -38,13 +38,13 @@ while {[gets $edits line] >= 0} {
             [$block findInst [lindex $fields 1]] rename [lindex $fields 2]
         }
         default {
-            utl::error FLW 981 "Trial: unknown edit $line"
+            utl::error FLW 981 "Change: unknown edit $line"
         }
     }
     incr count
 }
 close $edits
-puts "Trial: $count edits"
+puts "Change: $count edits"
 
-write_db $::env(TRIAL_PATCHED_ODB)
-write_def $::env(TRIAL_PATCHED_DEF)
+write_db $::env(CHANGE_PATCHED_ODB)
+write_def $::env(CHANGE_PATCHED_DEF)

@@ -1,16 +1,16 @@
-foreach lef $::env(TRIAL_LEFS) {
+foreach lef $::env(CHANGE_LEFS) {
     read_lef $lef
 }
-read_def $::env(TRIAL_PATCHED_DEF)
+read_def $::env(CHANGE_PATCHED_DEF)
 set block [ord::get_db_block]
 
 set changed [dict create]
-set file [open $::env(TRIAL_NETS)]
+set file [open $::env(CHANGE_NETS)]
 while {[gets $file name] >= 0} {
     if {$name eq ""} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        utl::error FLW 982 "Trial: no net $name."
+        utl::error FLW 982 "Change: no net $name."
     }
     dict set changed $name 1
     set wire [$net getWire]
@@ -46,10 +46,10 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "Trial: [dict size $changed] nets to route, $held held"
+puts "Change: [dict size $changed] nets to route, $held held"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion
-detailed_route -output_drc $::env(TRIAL_ROUTE_DRC)
-write_def $::env(TRIAL_ROUTED_DEF)
+detailed_route -output_drc $::env(CHANGE_ROUTE_DRC)
+write_def $::env(CHANGE_ROUTED_DEF)
