@@ -389,8 +389,12 @@ OWN_TCL = openroad -no_init -no_splash -threads $(THREADS) -exit
 OWN_NOISE := '^\[(INFO|WARNING)|^OpenROAD|^Features|^This program|^license|^Use |^ +[A-Za-z0-9_]+$$|^$$'
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETLIST_MODELS := $(OWN)/cells/logic.v $(OWN)/cells/sequential.v sim/fakeram7_256x32.sv sim/fakeram7_128x64.sv
-POWER_RUNS := workload partial idle
+# The full-load run is workload, or full_load: the testbench's workload run on the case folder full_load,
+# where point A is at rank 2 as well as B.
+POWER_FULL_LOAD := workload
+POWER_RUNS := $(POWER_FULL_LOAD) partial idle
 POWER_WORK := $(OWN)/power/$(OWN_LAYOUT)
+$(if $(filter-out workload full_load,$(POWER_FULL_LOAD)),$(error POWER_FULL_LOAD is workload or full_load, not $(POWER_FULL_LOAD)))
 
 # The kit's clock gates carry their clock arc only when ENA + !ENA * SE holds, which OpenSTA takes as false
 # with scan_en held at 1, so no clock would pass them in shift mode. The own checks read copies of the
@@ -685,9 +689,15 @@ own-reset-x: $(NETLIST_MODELS)
 	$(call own_run,$(call simulate_netlist,reset_x_tb,$(NETLIST_MODELS) $(OWN_NETLIST) scripts/reset_x_tb.sv,$(RESET_X_ARGS)),$(OWN)/reset_x_$(OWN_LAYOUT).log)
 
 # power: each run's window from the bench's figures on the RTL, its activity from the netlist, three runs at a time
+# The full_load run replaces the +cases of BENCH_ARGS with its folder full_load, because the testbench
+# would take the first of two.
+BENCH_CASES = $(or $(patsubst +cases=%,%,$(filter +cases=%,$(BENCH_ARGS))),tests/cases)
+power_args = $(if $(filter full_load,$(1)),+test=workload +cases=$(BENCH_CASES)/full_load \
+	$(filter-out +cases=%,$(BENCH_ARGS)),+test=$(1) $(BENCH_ARGS))
+
 $(POWER_WORK)/%.window: $(RTL) $(BENCH_FILE) scripts/activity_window.tcl
 	mkdir -p $(dir $@)
-	$(call simulate,+test=$* $(BENCH_ARGS)) > $(POWER_WORK)/$*.rtl.log 2>&1 || { tail -5 $(POWER_WORK)/$*.rtl.log; exit 1; }
+	$(call simulate,$(call power_args,$*)) > $(POWER_WORK)/$*.rtl.log 2>&1 || { tail -5 $(POWER_WORK)/$*.rtl.log; exit 1; }
 	tclsh scripts/activity_window.tcl $* $(POWER_WORK)/$*.rtl.log $(CORE_PERIOD_NS) > $@
 
 # The dump of every cell pin runs to gigabytes, so it is compressed on its way to the disk. A run that
@@ -695,7 +705,7 @@ $(POWER_WORK)/%.window: $(RTL) $(BENCH_FILE) scripts/activity_window.tcl
 $(POWER_WORK)/%.vcd.gz: $(POWER_WORK)/%.window $(OWN_NETLIST) $(NETLIST_MODELS) $(BENCH_FILE) scripts/activity_tb.sv
 	rm -f $@.pipe && mkfifo $@.pipe && { gzip -1 < $@.pipe > $@.part & } && \
 	{ $(call simulate_netlist,activity_tb,$(NETLIST_MODELS) $(OWN_NETLIST) $(BENCH_FILE) scripts/activity_tb.sv,\
-		$$(cat $<) +activity=$@.pipe $(BENCH_ARGS)) > $(POWER_WORK)/$*.gate.log 2>&1 || \
+		$(call power_args,$*) $$(cat $<) +activity=$@.pipe) > $(POWER_WORK)/$*.gate.log 2>&1 || \
 		{ : > $@.pipe; wait; tail -5 $(POWER_WORK)/$*.gate.log; exit 1; }; } && \
 	wait && rm $@.pipe && mv $@.part $@
 	grep "activity window" $(POWER_WORK)/$*.gate.log
@@ -719,11 +729,15 @@ $(VIEWS)/csi_engine_scan_chains.txt: $(SCAN_ORDER)
 # the measured power for the hand-off, naming the commit that built it
 $(VIEWS)/csi_engine_power.rst: $(POWER_RUNS:%=$(POWER_WORK)/%.power) $(VIEWS)/csi_engine.v scripts/power_table.tcl
 	tclsh scripts/power_table.tcl $(POWER_WORK) $(VIEWS)/csi_engine.v \
-		"$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')" $(CORE_PERIOD_NS) > $@
+		"$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')" $(CORE_PERIOD_NS) \
+		$(POWER_FULL_LOAD) > $@
 
-own-power:
+.PHONY: power-runs
+power-runs:
 	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
-	tclsh scripts/power_ratio.tcl $(POWER_WORK) | tee $(POWER_WORK)/ratio.log
+
+own-power: power-runs
+	tclsh scripts/power_ratio.tcl $(POWER_WORK) $(POWER_FULL_LOAD) | tee $(POWER_WORK)/ratio.log
 
 # The layout broken down by cell class, hold chain, clock balance, group, unit and clock network. It reads
 # the power runs' activity and parasitics, which are made only where they are missing.

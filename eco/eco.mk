@@ -31,7 +31,7 @@ ifeq ($(NETLIST),$(ECO_BASE_NETLIST))
 
 .PHONY: eco-model eco-unit eco-tree eco-synth eco-layout eco-views eco-equivalence eco-layout-check eco-own-checks eco-signoff eco-bench eco-image eco-frozen-list
 
-# the patched copy
+# the patched copy, whose full-load case is written again by the patched model
 $(ECO)/tree.sha256: FORCE
 	$(call stamp,$@,$(ECO_PATCH) eco/design_json.py $(shell find $(ECO_TREE) -type f | sort),)
 
@@ -40,6 +40,7 @@ $(ECO_SRC)/applied: $(ECO)/tree.sha256
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_TREE) $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases full_load/workload > /dev/null
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DESIGN)
 	sed -E 's#^(rtl|sim|tb)/#$(ECO_SRC)/\1/#' tb/bench.f > $(ECO)/bench.f
 	touch $@

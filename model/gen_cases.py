@@ -123,6 +123,14 @@ def partial(generator):
                           channel0, channel1, 0), 0)]
 
 
+# the workload's channels with point A at rank 2, for the full-load power run
+def full_load(generator):
+    channel0 = beam_channel(generator, 1, 700)
+    channel1 = beam_channel(generator, 1, 450)
+    return [stronger(Pair(config(noise_for(450, 15), EIGHT | RANK2, 1 << 5, EIGHT | RANK2, 0xFFFF),
+                          channel0, channel1, 0), 0)]
+
+
 def mixed(generator):
     pairs = []
 
@@ -248,6 +256,7 @@ CASES = {
     "restrict": (restrict, 104),
     "degenerate": (degenerate, 105),
     "short": (short, 106),
+    "full_load/workload": (full_load, 101),
 }
 
 

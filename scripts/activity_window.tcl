@@ -35,4 +35,4 @@ if {$run eq "idle"} {
         exit 1
     }
 }
-puts [format "+test=%s +from_ns=%.3f +to_ns=%.3f" $run $from $to]
+puts [format "+from_ns=%.3f +to_ns=%.3f" $from $to]

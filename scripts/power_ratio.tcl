@@ -1,4 +1,4 @@
-lassign $argv work
+lassign $argv work full_run
 set failures 0
 
 proc power_of {run} {
@@ -18,11 +18,15 @@ proc power_of {run} {
     return $value
 }
 
-set full [power_of workload]
+if {$full_run ni {workload full_load}} {
+    puts "FAIL the full-load run is workload or full_load, not '$full_run'"
+    exit 1
+}
+set full [power_of $full_run]
 foreach {run key limit_pct} {idle power_idle_ratio 15.0 partial power_partial_ratio 50.0} {
     set ratio [expr {100.0 * [power_of $run] / $full}]
-    puts [format "%s %.1f%% of full load (%.3f of %.3f mW standard-cell power), limit %.0f%%" \
-        $key $ratio [expr {[power_of $run]}] [expr {$full}] $limit_pct]
+    puts [format "%s %.1f%% of full load on case %s (%.3f of %.3f mW standard-cell power), limit %.0f%%" \
+        $key $ratio $full_run [expr {[power_of $run]}] [expr {$full}] $limit_pct]
     if {$ratio <= $limit_pct} {
         puts "PASS $key"
     } else {

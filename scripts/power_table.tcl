@@ -1,6 +1,6 @@
-# The measured power of the routed block for the hand-off, as a table: WORK NETLIST COMMIT PERIOD_NS
+# The measured power of the routed block for the hand-off, as a table: WORK NETLIST COMMIT PERIOD_NS FULL_RUN
 package require json
-lassign $argv work netlist commit period_ns
+lassign $argv work netlist commit period_ns full_run
 
 # the bench's clk period, whose half it rounds to its 1 ps step
 set period_ns [expr {2 * round(1000 * $period_ns / 2) / 1000.0}]
@@ -16,11 +16,18 @@ proc read_file {path} {
     return $text
 }
 
-set loads {
-    workload "full load, sustained 8-port search"
-    partial  "partial load, 4-port points at rank 1"
-    idle     "idle, enabled with no report pending"
+# the full-load run and its case
+set full_loads {
+    workload  "full load, 8 ports, point A at rank 1 and B at rank 2"
+    full_load "full load, 8-port points at rank 2"
 }
+if {![dict exists $full_loads $full_run]} {
+    puts stderr "FAIL the full-load run is workload or full_load, not '$full_run'"
+    exit 1
+}
+set loads [dict create $full_run [dict get $full_loads $full_run] \
+    partial "partial load, 4-port points at rank 1" \
+    idle "idle, enabled with no report pending"]
 set rows {}
 set totals {}
 dict for {run load} $loads {
@@ -43,7 +50,7 @@ dict for {run load} $loads {
     lappend rows [list $run $load [format %.2f $cells] [format %.2f $clock] [format %.2f $macros] \
         [format "%.1f to %.1f" $from $to] [format %.0f [expr {($to - $from) / $period_ns}]]]
 }
-set full [dict get $totals workload]
+set full [dict get $totals $full_run]
 
 puts "==========================="
 puts "csi_engine: measured power"
@@ -53,7 +60,8 @@ puts "Power of the routed block at the typical corner (TT, 0.70 V, 25 C), from t
 puts "hand-off netlist [file tail $netlist], built at commit $commit, with extracted"
 puts "parasitics and propagated clocks. Activity comes from a four-state simulation"
 puts "of that netlist in each testbench run, annotated on every cell pin over the"
-puts "window given, in ns from the start of the run. The testbench rounds the clk half"
+puts "window given, in ns from the start of the run. The full-load run is the"
+puts "testbench's workload run on case $full_run. The testbench rounds the clk half"
 puts "period to its 1 ps step, so clk runs at [format %.0f [expr {1000 * $period_ns}]] ps in these runs."
 puts "Standard cells include the clock tree. Macro power is the SRAM models' own"
 puts "figure over the same window."
