@@ -55,7 +55,7 @@ define stamp
 		if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 endef
 
-.PHONY: all synth floorplan outline place cts grt route paths maps views image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 signoff-1.x compact-signoff-stream fast-signoff-stream fast-lp-signoff-stream clean FORCE
+.PHONY: all synth floorplan outline place cts grt route paths maps views view-files image equivalence equivalence-synth early bench sim model unit layout-check ci ci-checks ci-flow signoff signoff-1.0 signoff-1.x eco2-signoff-stream compact-signoff-stream fast-signoff-stream fast-lp-signoff-stream fast-spare-signoff-stream clean FORCE
 
 all: synth chip-read
 
@@ -166,9 +166,13 @@ HANDOFF = $(VIEWS)/csi_engine.gds $(VIEWS)/csi_engine.v $(VIEWS)/csi_engine.spef
 mode_sdc = $(if $(filter func%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 
 views: route
-	$(MAKE) --no-print-directory -j1 $(VIEWS)/csi_engine.lef $(TIMING_VIEWS) $(HANDOFF)
+	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory -j 3 $(POWER_RUNS:%=$(POWER_WORK)/%.power)
 	$(MAKE) --no-print-directory $(VIEWS)/csi_engine_power.rst $(VIEWS)/csi_engine_scan_chains.txt
+
+# the abstract, timing views and hand-off files of a routed layout that is already there
+view-files:
+	$(MAKE) --no-print-directory -j1 $(VIEWS)/csi_engine.lef $(TIMING_VIEWS) $(HANDOFF)
 
 # the layout, its netlist and parasitics, and the constraints of both modes, under the block's name
 $(VIEWS)/csi_engine.%: $(FLOW_RESULTS)/6_final.%
@@ -313,12 +317,13 @@ unit:
 # The checks that need no layout run beside the flow of release 1.0 and the checks and flow of release
 # 3.0, each stream in order and with its output kept together; the patched copies come first, since
 # two streams read them. The flow of release 2.0 then needs the netlist of release 1.0 and the patched
-# copy of release 1.1, and runs beside the bench and flow of release 3.1.
+# copy of release 1.1, and runs beside the bench and flow of release 3.1, the flow of release 3.2 and
+# the benches of releases 1.0.1 and 3.2.1.
 ci:
 	$(MAKE) --no-print-directory fast-tree
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-checks ci-flow fast-ci
 	$(MAKE) --no-print-directory fast-lp-synth
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse compact-ci-flow fast-lp-ci fast-spare-ci
+	$(MAKE) --no-print-directory -j5 --output-sync=recurse compact-ci-flow fast-lp-ci fast-spare-ci eco2-ci metal-eco-ci
 
 ci-checks:
 	$(MAKE) --no-print-directory -j1 bench
@@ -336,13 +341,14 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early
 	$(MAKE) --no-print-directory -j1 layout-check
 
-# All five releases: the sign-off and the own checks all run, and any failing fails the target.
-# SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, and ECO_, COMPACT_, FAST_,
-# FAST_LP_ and FAST_SPARE_SIGNOFF_FLAGS those of releases 1.1, 2.0, 3.0, 3.1 and 3.2. Releases 2.0 to 3.2
-# need nothing of release 1.0's layout, so they run beside releases 1.0 and 1.1, once the netlists and
-# patched copies that they share are built. Each stream holds a job slot from start to end, so with fewer
-# slots than streams the chain of releases 1.0 and 1.1, the longest, waits for one.
-SIGNOFF_JOBS := 5
+# Every release: the sign-off and the own checks all run, and any failing fails the target.
+# SIGNOFF_FLAGS=--record renews the rows of release 1.0 in runs/signoff.csv, and ECO_, ECO2_, COMPACT_,
+# FAST_, FAST_LP_, FAST_SPARE_ and METAL_ECO_SIGNOFF_FLAGS those of releases 1.1, 1.0.1, 2.0, 3.0, 3.1, 3.2
+# and 3.2.1. Releases 2.0 to 3.2.1 need nothing of release 1.0's layout, so they run beside releases 1.0,
+# 1.1 and 1.0.1, once the netlists and patched copies that they share are built. Each stream holds a job
+# slot from start to end, so with fewer slots than streams the chain of releases 1.0 and 1.1, the longest,
+# waits for one.
+SIGNOFF_JOBS := 6
 
 # A whole sign-off of one release needs up to about 12 GB, and four at once ran out of memory (run
 # release8), so the streams take turns at the whole sign-off and overlap in everything else.
@@ -351,12 +357,15 @@ whole_signoff = mkdir -p build && flock build/signoff.lock signoff run
 signoff:
 	$(MAKE) --no-print-directory eco-synth fast-tree
 	$(MAKE) --no-print-directory fast-lp-synth
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=recurse signoff-1.x compact-signoff-stream \
-		fast-signoff-stream fast-lp-signoff-stream fast-spare-signoff-stream
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=recurse signoff-1.x eco2-signoff-stream \
+		compact-signoff-stream fast-signoff-stream fast-lp-signoff-stream fast-spare-signoff-stream
 
 signoff-1.x: route
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 		$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; exit $$status
+
+eco2-signoff-stream: route
+	$(MAKE) --no-print-directory eco2-signoff SIGNOFF_FLAGS="$(ECO2_SIGNOFF_FLAGS)"
 
 compact-signoff-stream:
 	$(MAKE) --no-print-directory compact-signoff SIGNOFF_FLAGS="$(COMPACT_SIGNOFF_FLAGS)"
@@ -368,7 +377,8 @@ fast-lp-signoff-stream:
 	$(MAKE) --no-print-directory fast-lp-signoff SIGNOFF_FLAGS="$(FAST_LP_SIGNOFF_FLAGS)"
 
 fast-spare-signoff-stream:
-	$(MAKE) --no-print-directory fast-spare-signoff SIGNOFF_FLAGS="$(FAST_SPARE_SIGNOFF_FLAGS)"
+	status=0; $(MAKE) --no-print-directory fast-spare-signoff SIGNOFF_FLAGS="$(FAST_SPARE_SIGNOFF_FLAGS)" || status=1; \
+		$(MAKE) --no-print-directory metal-eco-signoff SIGNOFF_FLAGS="$(METAL_ECO_SIGNOFF_FLAGS)" || status=1; exit $$status
 
 signoff-1.0: route
 	$(MAKE) --no-print-directory views
@@ -376,8 +386,8 @@ signoff-1.0: route
 	status=0; $(whole_signoff) $(CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/compact build/fast build/fast_lp \
-		build/fast_spare
+	rm -rf build/synth $(FLOW_WORK) build/eq build/signoff $(VIEWS) build/eco1 build/eco2 build/compact build/fast \
+		build/fast_lp build/fast_spare build/fast_metal_eco build/trial
 
 # own checks of the targets that sign-off does not measure, on the routed layout once it exists, else the placed one
 OWN := build/own
@@ -508,7 +518,7 @@ own-keepout:
 # the straps, and the timing views in a top whose constraints come from the interface manual's port table,
 # at SS and FF in both modes. Each release's row in scripts/chip_releases.tsv gives its views and figures.
 CHIP_RELEASE := 1.0
-CHIP_RELEASES := 1.0 1.1 2.0 3.0 3.1 3.2
+CHIP_RELEASES := 1.0 1.1 2.0 3.0 3.1 3.2 1.0.1 3.2.1
 CHIP_WORK := build/chip
 CHIP_STA := sta -no_init -no_splash -threads 1 -exit
 CHIP_LINES := '^(PASS|FAIL|route:|keepout:|supply:|placement:|chip_timing)'
@@ -768,3 +778,9 @@ include fast_lp/fast_lp.mk
 
 # release 3.2
 include fast_spare/fast_spare.mk
+
+# release 1.0.1
+include eco/release_1_0_1.mk
+
+# release 3.2.1
+include fast_metal_eco/fast_metal_eco.mk

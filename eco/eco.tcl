@@ -538,6 +538,9 @@ proc trace_chains {} {
 # flip-flops of the core clock, so that no lock-up latch is needed and the chains stay balanced.
 # groups of neighbours: columns of at most LIMIT items, left to right
 proc groups_by_place {items limit} {
+    if {[llength $items] == 0} {
+        return {}
+    }
     set sorted [lsort -integer -index 1 $items]
     set count [expr {int(ceil(double([llength $sorted]) / $limit))}]
     set groups {}
@@ -551,7 +554,7 @@ proc groups_by_place {items limit} {
 
 set chains [trace_chains]
 set chain_count [llength $chains]
-set per_chain [expr {int(ceil(double([llength $new_flops]) / $chain_count))}]
+set per_chain [expr {max(1, int(ceil(double([llength $new_flops]) / $chain_count)))}]
 set items {}
 foreach inst $new_flops {
     lappend items [list $inst {*}[center $inst]]
@@ -625,6 +628,9 @@ foreach splice $splices {
         [llength [lindex $groups $group]] [$from getName] [$to getName] [expr {$cost / double($dbu)}]]
 }
 set splice_buffers [lrange $isolation_cells end-[expr {[llength $splices] - 1}] end]
+if {[llength $splices] == 0} {
+    set splice_buffers {}
+}
 place_new $splice_buffers
 legalize $splice_buffers
 

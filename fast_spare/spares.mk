@@ -7,20 +7,24 @@ SPARE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 
 .PHONY: own-spares spare-check-selftest
 
+# SPARES_TAKEN lists the spares that a metal-only change uses, one a line
+SPARES_TAKEN :=
+
 own-spares: $(OWN_SEQUENTIAL_LIBS)
-	$(call own_run,$(spare_settings) OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) $(OWN_TCL) scripts/spare_check.tcl,$(OWN)/spares_$(OWN_LAYOUT).log)
+	$(call own_run,$(spare_settings) OWN_DESIGN=$(OWN_DEF) OWN_FUNC_SDC=$(FUNC_SDC) OWN_SPARES_USED=$(SPARES_TAKEN) \
+		$(OWN_TCL) scripts/spare_check.tcl,$(OWN)/spares_$(OWN_LAYOUT).log)
 
 # each group's place and cells, from the routed layout
-$(VIEWS)/csi_engine_spares.txt: $(FINAL_DEF) scripts/spare_map.py
+$(VIEWS)/csi_engine_spares.txt: $(FINAL_DEF) scripts/spare_map.py $(SPARES_TAKEN)
 	@mkdir -p $(dir $@)
-	python3 scripts/spare_map.py $(FINAL_DEF) $(SPARE_LEFS) > $@
+	SPARES_TAKEN=$(SPARES_TAKEN) python3 scripts/spare_map.py $(FINAL_DEF) $(SPARE_LEFS) > $@
 
 # The spare check must fail for its own reason on a group without its XOR2, on a spare NAND2 whose output
 # drives a net, and on a group moved 30 um so that a logic cell lies over 20 um from every group, and pass
 # on the layout. The scan check and the clock-gating share must pass on the layout and fail on a spare
 # flip-flop renamed out of the spares, which lies on no chain and is clocked from a tie cell.
 SPARE_SELFTEST := build/spare_selftest
-SPARE_SELFTEST_RUNS := spares_good spares_missing_kind spares_connected_output spares_far_group \
+SPARE_SELFTEST_RUNS := spares_good spares_missing_kind spares_connected_output spares_far_group spares_taken_unused \
 	scan_good scan_renamed_flop clock_gating_good clock_gating_renamed_flop
 
 # one run into its log, ending with the exit status: LOG, COMMAND
@@ -30,7 +34,7 @@ endef
 
 $(SPARE_SELFTEST)/spares_%.log:
 	$(call spare_selftest_run,$@,$(spare_settings) OWN_DESIGN=$(SPARE_SELFTEST)/$*.def OWN_FUNC_SDC=$(FUNC_SDC) \
-		openroad -no_init -no_splash -threads 1 -exit scripts/spare_check.tcl)
+		OWN_SPARES_USED=$(wildcard $(SPARE_SELFTEST)/$*.taken) openroad -no_init -no_splash -threads 1 -exit scripts/spare_check.tcl)
 
 $(SPARE_SELFTEST)/scan_%.log:
 	$(call spare_selftest_run,$@,OWN_DESIGN=$(SPARE_SELFTEST)/$*.def OWN_CHAIN_ORDER=$(SCAN_ORDER) \
@@ -65,10 +69,13 @@ spare-check-selftest: $(OWN_SEQUENTIAL_LIBS)
 	rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)
 	python3 scripts/spare_bad_inputs.py $(OWN_DEF) $(SPARE_SELFTEST) $(SPARE_LEFS)
 	ln -s $(abspath $(OWN_DEF)) $(SPARE_SELFTEST)/good.def
+	ln -s $(abspath $(OWN_DEF)) $(SPARE_SELFTEST)/taken_unused.def
+	echo spare_g03_nand2_0 > $(SPARE_SELFTEST)/taken_unused.taken
 	$(MAKE) --no-print-directory -j$(THREADS) $(SPARE_SELFTEST_RUNS:%=$(SPARE_SELFTEST)/%.log)
 	$(call spare_expect_pass,spares_good)
 	$(call spare_expect_failure,spares_missing_kind,^FAIL (missing kind: spare_g01 has 0 of 1 xor2 |spares$$),^FAIL missing kind: spare_g01 has 0 of 1 xor2 )
 	$(call spare_expect_failure,spares_connected_output,^FAIL (connected output: spare_g02_nand2_0 Y |spares$$),^FAIL connected output: spare_g02_nand2_0 Y )
+	$(call spare_expect_failure,spares_taken_unused,^FAIL (taken spare: spare_g03_nand2_0 drives no net|spares$$),^FAIL taken spare: spare_g03_nand2_0 drives no net)
 	$(call spare_expect_failure,spares_far_group,^FAIL (distance: |spares$$),^FAIL distance: )
 	$(call spare_expect_pass,scan_good)
 	$(call spare_expect_failure,scan_renamed_flop,^FAIL (full scan: |off chain: |scan_chains$$),^FAIL off chain: renamed_g00_dff_0 )

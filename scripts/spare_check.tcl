@@ -101,13 +101,37 @@ foreach group [lsort -integer [dict keys $groups]] {
     }
 }
 
-# Every input of a spare is on its group's tie nets, with a clock pin low, and no output drives a net.
+# spares that a metal-only change has taken, one instance a line
+set used [dict create]
+if {[info exists ::env(OWN_SPARES_USED)] && $::env(OWN_SPARES_USED) ne ""} {
+    set file [open $::env(OWN_SPARES_USED)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        dict set used $name 0
+    }
+    close $file
+}
+
+# Every input of a spare is on its group's tie nets, with a clock pin low, and no output drives a net,
+# but on a spare that a change has taken, whose output must drive one.
 foreach group [dict keys $groups] {
     set high [format spare_g%02d_hi $group]
     set low [format spare_g%02d_lo $group]
     foreach member [dict get $groups $group] {
         lassign $member kind inst
         set name [$inst getName]
+        if {[dict exists $used $name]} {
+            dict set used $name 1
+            set drives 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set drives 1
+                }
+            }
+            if {!$drives} {
+                fail "taken spare: $name drives no net"
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -128,6 +152,15 @@ foreach group [dict keys $groups] {
             }
         }
     }
+}
+
+dict for {name found} $used {
+    if {!$found} {
+        fail "taken spare: $name is no spare cell of the layout"
+    }
+}
+if {[dict size $used] > 0} {
+    puts "taken spares: [dict size $used], [join [lsort [dict keys $used]] {, }]"
 }
 
 # count, area and leakage at TT by kind
@@ -229,4 +262,4 @@ if {$failures > 0} {
     puts "FAIL spares"
     exit 1
 }
-puts "PASS spares: every group holds its kinds, tied and unconnected, and every logic cell lies within $limit_um um of a group"
+puts "PASS spares: every group holds its kinds, tied and unconnected but for [dict size $used] taken, and every logic cell lies within $limit_um um of a group"

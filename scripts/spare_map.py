@@ -90,13 +90,22 @@ def main(argv):
         sys.exit("spare_map: %s holds no spare cell" % path)
     with open(path, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()[:16]
+    # SPARES_TAKEN names a file of the spares that a metal-only change uses, one a line
+    taken = set()
+    if os.environ.get("SPARES_TAKEN"):
+        taken = set(open(os.environ["SPARES_TAKEN"]).read().split())
+        unknown = taken - {member for members in spares.values() for member, *_ in members}
+        if unknown:
+            sys.exit("spare_map: no spare cell %s in %s" % (", ".join(sorted(unknown)), path))
     print("# spare groups of csi_engine in %s (sha256 %s), written by scripts/spare_map.py: group, centre x y, "
-          "then each cell's instance, master, origin x y and orientation, in um" % (os.path.relpath(path), digest))
+          "then each cell's instance, master, origin x y and orientation, in um%s" %
+          (os.path.relpath(path), digest, ", and 'taken' on a cell that a metal-only change uses" if taken else ""))
     for name, members in spares.items():
         x, y = group_centre(members, units, sizes)
         print("%s %.3f %.3f" % (name, x, y))
         for member, master, cell_x, cell_y, orientation in members:
-            print("    %s %s %.3f %.3f %s" % (member, master, cell_x / units, cell_y / units, orientation))
+            print("    %s %s %.3f %.3f %s%s" % (member, master, cell_x / units, cell_y / units, orientation,
+                                            " taken" if member in taken else ""))
 
 
 if __name__ == "__main__":
