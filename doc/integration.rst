@@ -11,7 +11,7 @@ around it must provide and what it can expect at the block's pins. Ports,
 streams and registers are specified in ``doc/interface.rst``, and the
 floorplan and clocking in ``doc/plan.rst``. Figures come from the routed
 layout of run route5 (``runs/route5.rst``) unless a table names another run.
-The sections Release 1.1 to Release 3.1.1 give what differs in those
+The sections Release 1.1 to Release 1.0.1 give what differs in those
 releases; the rest holds for all of them.
 
 Release 1.1
@@ -459,6 +459,96 @@ The sequencer's 464 timed data pins and the rest of the report encoder and
 ingest have more than 50 ps, and the register file has no register in the
 core domain. A change in the axil_clk domain has a period of 1,627.60 ps.
 
+Release 3.2.1
+=============
+
+Release 3.2.1, the current release, is release 3.2 with the core reset's
+event mend, made in the metal and via layers alone on six of its spare
+cells. Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 3.2 carry the fault and stay as
+they were handed off. In them a core reset can lose a REPORT_SENT or
+CHAN_ERROR event at edge 1 of an rst_n assertion (a report's last beat
+transferred at edge 1, or a discard that the ingest decides at edge 1): the
+event's two-cycle pulse to the register clock is cleared at edge 2, and when
+edge 1 is an axil_clk edge the register clock samples it once before it
+rises and next after it is cleared. STATUS then stays clear and irq stays
+low. On those releases software must not rely on either bit for an event in
+the two core cycles before a core reset takes effect. Releases 3.2.1 and
+1.0.1 let the pulse keep its second cycle through the reset, so the bit is
+set whatever the phase of the two clocks.
+
+The ID register reads 0x43534903, as in release 3.2, so software cannot
+tell the two releases apart by it. Pins, footprint, bumps and every cell,
+fill included, are release 3.2's. ``make metal-eco-views`` builds the
+hand-off set in ``build/fast_metal_eco/views``, and the abstract, the timing
+views and the spare map are committed in ``views/fast_metal_eco/``. Figures
+here come from run mend1 (``runs/release_3_2_1.rst``).
+
+.. table:: What changes for the chip in release 3.2.1, run mend1
+
+   ===============================  ==================================  ==================================
+   item                             release 3.2                         release 3.2.1
+   ===============================  ==================================  ==================================
+   core reset at an event           REPORT_SENT or CHAN_ERROR can be    kept
+                                    lost at edge 1
+   base layers, pins, bumps         as laid out                         the same, cell for cell
+   ID register                      0x43534903                          0x43534903
+   spare cells                      708 free                            702 free; 2 INVx1 and 4 NAND2x1
+                                                                        of ``spare_g19`` and
+                                                                        ``spare_g36`` taken
+   nets routed again                none                                15, +42.6 um of wire
+   port-register clock arrival,     clk 286.1, 208.3, 163.9 ps;         clk 286.1, 208.3, 163.9 ps;
+   mean (SS, TT, FF)                axil_clk 297.2, 216.3, 169.3 ps     axil_clk 297.3, 216.4, 169.4 ps
+   scan chains                      426 to 427 flip-flops               unchanged
+   standard-cell power, TT, full    12.05 mW, workload (A at rank 1)    15.08 mW, full_load (both at
+   load                                                                 rank 2)
+   timing views                     ``views/fast_spare/``               ``views/fast_metal_eco/``
+   ===============================  ==================================  ==================================
+
+The spare map of release 3.2.1 marks each taken cell ``taken``, and a later
+change must leave those cells as they are. The full-load figure of release
+3.2.1 comes from the case ``full_load``, with both points at 8 ports and
+rank 2, and misses the goal of 13.0 mW (``doc/plan.rst``, Release 3.2.1).
+The full-load, idle and partial-load ratios and IR drop of releases 1.0 to
+3.2 come from the lighter workload, whose point A is at rank 1.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is release 1.0 with the same mend, made as a functional ECO on
+release 1.0's routed database, at release 1.0's clocks and with its
+function, report and ID (0x43534901). The ECO adds 38 cells, removes 3, and
+routes 73 nets again; no kept cell moves or changes size, and the pins, pin
+order, outline, placement and clock tree are release 1.0's. ``make
+eco2-views`` builds the hand-off set in ``build/eco2/views``, and the
+abstract and timing views are committed in ``views/release_1_0_1/``. Its
+hand-off constraints count each port budget from the mean clock arrival at
+the registers, as release 3.2's do (Clock arrival of the port budgets), one
+file a mode and corner. Figures here come from run eco2
+(``runs/release_1_0_1.rst``).
+
+.. table:: What changes for the chip in release 1.0.1, run eco2
+
+   ===============================  ==================================  ==================================
+   item                             release 1.0                         release 1.0.1
+   ===============================  ==================================  ==================================
+   core reset at an event           REPORT_SENT or CHAN_ERROR can be    kept
+                                    lost at edge 1
+   outline, pins, pin order         as frozen                           unchanged (frozen check)
+   ID register                      0x43534901                          0x43534901
+   hand-off constraints             from the reference register, one    from the mean arrival, one file a
+                                    file a mode                         mode and corner
+   clock arrival the port budgets   clk 277.8, 201.8, 158.4 ps;         clk 276.8, 200.9, 157.3 ps;
+   count from (SS, TT, FF)          axil_clk 273.8, 199.2, 155.6 ps     axil_clk 273.3, 198.7, 155.2 ps
+   scan chains                      418 to 419 flip-flops               unchanged
+   standard-cell power, TT, full    12.56 mW, workload (A at rank 1)    15.81 mW, full_load (both at
+   load                                                                 rank 2)
+   committed abstract and views     ``views/``                          ``views/release_1_0_1/``
+   ===============================  ==================================  ==================================
+
+The two releases differ in their netlist, DEF, SPEF and GDS, and a chip must
+take all of them, the timing views and the hand-off constraints from the
+same release.
+
 Metal-only change flow
 ======================
 
@@ -468,26 +558,28 @@ change of the control logic is made on them, and on the groups' tie cells,
 by a change of the metal and via layers alone: no cell is added, removed,
 moved or resized, fill stays as it is, and every net that the change does
 not touch keeps its wiring. The flow runs on release 3.2's routed database
-in four stages, each a file rule of ``fast_spare/trial/trial.mk``, and
-``make trial-layout`` runs them all.
+in four stages, the file rules of ``fast_spare/metal/metal_change.mk``, which
+release 3.2.1 (``make metal-eco-layout``) and the trial (``make
+trial-layout``) each run with their own change.
 
 .. table:: Stages of a metal-only change
 
    ==========  ========================================  ==============================================
    stage       script                                    result
    ==========  ========================================  ==============================================
-   mapping     ``fast_spare/trial/map_change.py``        edits of the connections, the nets whose pins
-                                                         change, the new chain order
-   edits       ``fast_spare/trial/apply_edits.tcl``      the edited database and DEF, with the changed
+   mapping     ``fast_spare/metal/map_change.py``        edits of the connections, the nets whose pins
+                                                         change, the new chain order, the spares taken
+   edits       ``fast_spare/metal/apply_edits.tcl``      the edited database and DEF, with the changed
                                                          nets' old wiring still in place
-   routing     ``fast_spare/trial/route_changed.tcl``    the changed nets routed in a scratch design
+   routing     ``fast_spare/metal/route_changed.tcl``    the changed nets routed in a scratch design
                                                          read from the edited DEF
-   splice      ``fast_spare/trial/splice_nets.py``,      ``6_final.def``, ``.odb`` and ``.v``, with
-               ``fast_spare/trial/final.tcl``            the router's rule check
+   splice      ``fast_spare/metal/splice_nets.py``,      the spliced DEF, and its database and netlist
+               ``fast_spare/metal/final.tcl``            with the router's rule check
    ==========  ========================================  ==============================================
 
-A change is written as a description (for the trial,
-``fast_spare/trial/pair_discarded.change``). It names the registers that it
+A change is written as a description (``fast_metal_eco/reset_events.change``
+for release 3.2.1, ``fast_spare/trial/pair_discarded.change`` for the
+trial). It names the registers that it
 reads by their RTL names, and the existing nets that it taps by their logic
 function of those registers, never by the router's net names. The mapping
 simulates the routed netlist with random values on every register, port and
@@ -535,7 +627,11 @@ M7, clocks from M4), and the splice then copies only their entries into the
 edited DEF, whose other nets keep their wiring byte for byte. The router's
 rule check of the result reports the same two markers as release 3.2 (the
 spacing between two pairs of abutting SRAM macros on M4), and the sign-off's
-routing check finds no open, short or violation.
+routing check finds no open, short or violation. Release 3.2.1 takes the
+spliced database as its filled database, from which the flow's final report
+and stream-out write its routed DEF, netlist, parasitics and GDS; the DEF
+equals the spliced one byte for byte (run mend1). The trial stops at the
+spliced DEF.
 
 The sign-off's frozen check compares the result with release 3.2's routed
 DEF, keeping base layers (every cell, fill included, in its place), pins and
@@ -927,7 +1023,11 @@ traffic, is tested by the testbench on the RTL and on the netlists.
                                                                       resumes.
    ===============  ================================================  ================================================
 
-The latencies of both resets are tabled in ``doc/interface.rst``.
+The latencies of both resets are tabled in ``doc/interface.rst``. On
+releases 1.0 to 3.2 a REPORT_SENT or CHAN_ERROR event at edge 1 of an rst_n
+assertion can be lost (Release 3.2.1), so software that resets the core must
+not count on those bits for the last report or discard before the reset;
+releases 1.0.1 and 3.2.1 keep them.
 
 Scan
 ====

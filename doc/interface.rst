@@ -13,8 +13,10 @@ power to the report as a sixth beat, and has its own block identifier.
 Release 2.0 is release 1.1 in a smaller outline, with release 1.1's
 identifier. Release 3.0 is release 1.1 at the faster clock of the speed
 grade (1,228.80 MHz core, 614.40 MHz registers) with an identifier of its
-own. Releases 3.1 and 3.2, the current one, keep release 3.0's interface,
-clocks and ID 0x43534903. Every latency that this document gives in cycles,
+own. Releases 3.1, 3.2 and 3.2.1, the current one, keep release 3.0's
+interface, clocks and ID 0x43534903, and release 1.0.1 keeps release 1.0's.
+Releases 1.0.1 and 3.2.1 differ from releases 1.0 and 3.2 only at a core
+reset that meets a REPORT_SENT or CHAN_ERROR event (Resets). Every latency that this document gives in cycles,
 and every cycle figure of the search, is the same in releases 1.1 and 3.0, so
 in time they are shorter by 40/36 in release 3.0. All else is the same in
 every release.
@@ -22,7 +24,7 @@ every release.
 .. table:: Differences between the releases
 
    ==================  ==========================  ==========================================  ======================
-   item                release 1.0                 releases 1.1 and 2.0                        releases 3.0 to 3.2
+   item                releases 1.0 and 1.0.1      releases 1.1 and 2.0                        releases 3.0 to 3.2.1
    ==================  ==========================  ==========================================  ======================
    report length       five beats, TLAST on beat   six beats, TLAST on beat 5                  as release 1.1
                        4
@@ -209,7 +211,7 @@ ignored. Bits outside the fields read 0 and ignore writes.
    ======  =============  ======  ==========  =================================================
    0x00    ID             RO      0x43534901  block identifier (0x43534902 in releases
                                               1.1 and 2.0, 0x43534903 in releases 3.0 to
-                                              3.2)
+                                              3.2.1)
    0x04    CTRL           RW      0x0         bit 0 ENABLE
    0x08    COMMIT         RW      0x0         write bit 0 = 1 to commit; reads bit 0
                                               CONFIG_VALID
@@ -333,6 +335,12 @@ CONFIG_VALID, CTRL, IRQ_ENABLE and the STATUS sticky bits are kept. A beat
 taken at edge 0 or 1 of an rst_n assertion is lost with the store. A beat
 taken at edge 1 reaches the ingest as the ingest clears, and has no effect.
 After the reset the ingest waits for a pair-start beat.
+
+In releases 1.0.1 and 3.2.1 a report's last beat transferred at edge 1 of
+an rst_n assertion sets REPORT_SENT, and a discard that the ingest takes at
+edge 1 (of a beat accepted at edge 0) sets CHAN_ERROR, as outside a reset.
+In the earlier releases either bit stays clear when edge 1 is an axil_clk
+edge, and is set when edge 0 is one.
 
 An AXI4-Lite reset alone returns every register to its reset value, so the
 engine is disabled and no configuration is committed. A search in progress

@@ -439,8 +439,11 @@ uncertainty of every path between the clocks (37 ps setup, 18 ps hold).
 
 A signal from the core domain to the AXI4-Lite domain is a level, or a pulse
 held for two core cycles, because a one-cycle pulse can fall between axil_clk
-edges. A signal from the AXI4-Lite domain to the core is a level that changes
-only on an axil_clk edge.
+edges. A core reset lets a pulse that has started keep its second cycle, so
+that an event up to edge 1 of an rst_n assertion reaches the register clock
+(releases 1.0.1 and 3.2.1; releases 1.0 to 3.2 clear the pulse at edge 2 and
+can lose such an event). A signal from the AXI4-Lite domain to the core is a
+level that changes only on an axil_clk edge.
 
 Each domain has a synchronous active-low reset (``rst_n``, ``axil_rst_n``)
 that passes through a two-stage register pipeline before it reaches the logic.
@@ -1297,3 +1300,75 @@ Thirty-three are the ingest's power datapath (``u_chan_store.square``,
 The sequencer, whose conditions gave the review's example at 31.8 ps, has no
 endpoint under 50 ps, and the register file has none in the core domain.
 The integration manual lists them.
+
+Release 3.2.1
+=============
+
+Release 3.2.1 is release 3.2 with the core reset's event mend (Clocks,
+resets and test), made in the metal and via layers alone on release 3.2's
+spare cells. In releases 1.0 to 3.2 the REPORT_SENT pulse of the report
+encoder (``sent_first_q``, ``sent_q``) and the CHAN_ERROR pulse of the
+ingest (``discard_step``, ``chan_error_event``) are cleared by the core
+reset at edge 2, so an event at edge 1 is lost when edge 1 is an axil_clk
+edge. The mend loads ``sent_q`` from ``sent_first_q`` and
+``chan_error_event`` from ``discard_step != 0`` in the reset branch
+(``eco/reset_events.patch``), so each register's next state becomes its
+old one OR'ed with the first cycle's flag. On release 3.2's layout that is
+one inverter and one NAND2 from ``spare_g19`` for ``sent_q``, and two
+inverters and two NAND2 from ``spare_g36`` for ``chan_error_event``
+(``fast_metal_eco/reset_events.change``). The ID, pins and base layers are
+release 3.2's, and release 3.2 stays as it was handed off.
+
+Full load is measured on the case ``full_load``, with both points at 8
+ports and rank 2, for the own power check and for the sign-off's power and
+IR drop. Releases 1.0 to 3.2 measured it on the workload, whose point A is
+at rank 1 on one beam, so that in each B-pass slot the Gram unit made no
+A-column reads of words 2 and 3 and stored no c01 or c11 entry, and the
+triangular update skipped the 8 of its 22 rows that need A at rank 2. The
+throughput figure stays on the workload.
+
+.. table:: Release 3.2.1 against release 3.2
+
+   ==========================================  =========================  ================================
+   item                                        release 3.2 (run spare1)   release 3.2.1 (run mend1)
+   ==========================================  =========================  ================================
+   full load                                   workload, A at rank 1      full_load, both at rank 2
+   standard-cell power, full load, TT (est.)   11.984 mW                  15.108 mW (at most 13.0, missed)
+   idle and partial load, of full load (est.)  12.4%, 42.5%               9.9%, 34.0% (at most 15%, 50%)
+   static IR drop, VDD / VSS (est.)            1.93% / 2.25%              1.96% / 2.29%
+   setup at SS, hold at FF, sign-off (est.)    +21.9 ps, +8.3 ps          +21.9 ps, +8.3 ps
+   spare cells taken                           none                       6 of 708
+   cell area (the sign-off's)                  6,713.3 um²                6,713.3 um²
+   sign-off configuration                      ``csi_engine_fast_spare``  ``csi_engine_fast_metal_eco``
+   ==========================================  =========================  ================================
+
+The full-load figure misses the goal of 13.0 mW by 2.11 mW and stands
+in ``signoff/pending``. The extra work of the B passes at rank 2 is in the
+Gram unit and the triangular update, which the spares cannot change, and
+no target is relaxed.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is release 1.0 with the same mend, as a functional ECO on
+release 1.0's routed database (``eco/release_1_0_1.mk``), since release 1.0
+holds no spare cell. The ECO takes the changed cones from the synthesis of
+the patched sources, as release 1.1's ECO does: 38 cells added (19 of the
+two cones, 4 buffers in front of kept loads and 15 of timing repair), the 3
+cells of the old cones removed, no kept cell moved or resized, and 73 nets
+given new pins. Release 1.0 stays as it was handed off.
+
+.. table:: Release 1.0.1 against release 1.0
+
+   ==========================================  ========================  ================================
+   item                                        release 1.0 (run route5)  release 1.0.1 (run eco2)
+   ==========================================  ========================  ================================
+   full load                                   workload, A at rank 1     full_load, both at rank 2
+   standard-cell power, full load, TT (est.)   12.56 mW                  15.81 mW
+   idle and partial load, of full load (est.)  11.1%, 42.1%              8.8%, 33.5% (at most 15%, 50%)
+   static IR drop, VDD / VSS (est.)            1.91% / 2.29%             1.93% / 2.33%
+   setup at SS, hold at FF, sign-off (est.)    +21.1 ps, +8.7 ps         +21.3 ps, +8.8 ps
+   cells added, removed                        none                      38, 3
+   hand-off constraints                        reference register        mean arrival
+   sign-off configuration                      ``csi_engine``            ``csi_engine_eco2``
+   ==========================================  ========================  ================================

@@ -88,17 +88,27 @@ power. The check fails unless every pin is annotated.
 
 .. table:: Windows
 
-   ==========  ===========  =============================================================
-   load        bench run    window
-   ==========  ===========  =============================================================
-   full        workload     20,000 cycles from 2,000 cycles after the pair is complete
-   partial     partial      20,000 cycles from 2,000 cycles after the pair is complete
-   idle        idle         the run's own idle window of 20,000 cycles
-   ==========  ===========  =============================================================
+   ==========  ===========================  ===========================================================
+   load        bench run                    window
+   ==========  ===========================  ===========================================================
+   full        workload on ``full_load``    20,000 cycles from 2,000 cycles after the pair is complete
+               (releases 1.0.1 and 3.2.1),
+               else workload
+   partial     partial                      20,000 cycles from 2,000 cycles after the pair is complete
+   idle        idle                         the run's own idle window of 20,000 cycles
+   ==========  ===========================  ===========================================================
+
+The case ``full_load`` (``tests/cases/full_load/workload``) holds one pair
+with both points at 8 ports and rank 2, A on one beam and B on every beam,
+so that every B-pass slot runs the Gram unit's A-column reads of words 2
+and 3, its c01 and c11 stores and all 22 rows of the triangular update. The
+workload run reads it with ``+cases=.../full_load`` in place of the bench's
+case folder (``POWER_FULL_LOAD=full_load``). Releases 1.0 to 3.2 take the
+workload case, whose point A is at rank 1.
 
 A search repeats one B pass of 512 cycles, with one A pass for every A
 hypothesis. The full-load window covers 39 B passes and no A pass, which
-occur once every 66,000 cycles in this run. The partial window covers at
+occur once every 66,000 cycles in both cases. The partial window covers at
 least one A pass, which occurs every 16,900 cycles there. The bench's half
 period is rounded to its 1 ps time step, so its clock runs at 904 ps, 0.02%
 faster than specified.
@@ -830,6 +840,65 @@ lists the data pins of the control units' core-domain registers with less
 than 50 ps of setup at SS on the routed layout, for the integration manual.
 The leakage recovery reports the slack of those endpoints before and after
 its swaps, and fails no run by it; in run spare1 no endpoint lost slack.
+
+Releases 1.0.1 and 3.2.1
+========================
+
+Releases 1.0.1 and 3.2.1 carry the core reset's event mend, and their
+patched copies of the top-level testbench (``eco/reset_events_bench.patch``,
+applied after ``eco/reset_events.patch``) add the run ``reset_events``, the
+twelfth. The sign-off's bench, gate-level, coverage and mutant checks run it
+on both levels, and CI runs the bench checks of both (``make eco2-ci``,
+``make metal-eco-ci``).
+
+Core reset at an event
+----------------------
+
+The run commits a configuration of the case ``short`` with IRQ_ENABLE = 3,
+and for each check clears STATUS, asserts rst_n for five edges with edge 0
+either on an axil_clk edge or between two, and reads STATUS[1:0] and irq 40
+cycles after the release. A check that misses prints ``MISS`` and the run
+goes on, so that one run names every miss, and ends with BENCH FAIL.
+
+.. table:: Checks of the reset_events run, each with edge 0 on and off an axil_clk edge
+
+   ==========================================  ======================================================
+   check                                       case
+   ==========================================  ======================================================
+   REPORT_SENT set                             the last report beat waits with m_rpt_tready low,
+                                               which rises for edge 1, where the beat is taken
+   REPORT_SENT clear                           m_rpt_tready rises for edge 2, where m_rpt_tvalid is
+                                               already low and the beat is not taken
+   CHAN_ERROR set, pair start                  20 beats of a pair are stored and a pair start is
+                                               taken at edge 0, so the ingest discards at edge 1
+   CHAN_ERROR set, pair start with TLAST       as above, with TLAST on the pair start, so that both
+                                               pairs are discarded at edge 1
+   ==========================================  ======================================================
+
+Without the mend the run fails on both trees with three misses, all with
+edge 0 between axil_clk edges: REPORT_SENT set, and both CHAN_ERROR checks
+(STATUS[1:0] 00 and irq 0 where 01 or 10 and 1 are expected). With edge 0
+on an axil_clk edge both bits are set without the mend too. With the mend
+all eight checks pass, in Verilator and in the four-state simulator, and the
+twelve runs of each release take 10.4 s (1.0.1) and 9.9 s (3.2.1) together.
+Seven variants of the mended lines were each killed by the run: the two
+faults, ``sent_q`` or ``chan_error_event`` held at 1 in the reset,
+``sent_q`` taking its running next state in the reset, ``sent_first_q``
+taking ``last_taken`` in the reset, and ``chan_error_event`` taking
+``discard_step[0]`` alone. The two REPORT_SENT clear checks and the TLAST
+variant were added because three of these variants passed the other checks.
+
+Taken spares
+------------
+
+In release 3.2.1 six spares carry the mend, so the spare check reads the
+list of taken spares that the mapping writes (``SPARES_TAKEN``). A taken
+spare must drive a net and is left out of the tie and open-output rules;
+every other spare is held to them as in release 3.2, and the group kinds,
+counts and reach are checked on every spare. The spare map marks taken
+cells. ``make fast-spare-spare-selftest`` adds a bad input: release 3.2's
+layout with ``spare_g03_nand2_0`` listed as taken, which must fail with
+``taken spare: spare_g03_nand2_0 drives no net``.
 
 Not covered
 ===========

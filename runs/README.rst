@@ -46,6 +46,8 @@ Runs
    trial1     commit 5611518  metal-only     +21.9     0         +8.4       n/a       0    17,449      49,221
    release11  commit b86219c  stopped        n/a       n/a       n/a        n/a       n/a  17,449      n/a
    release12  commit a44c39f  disk full      +21.9     0         +8.3       0         0    17,449      49,221
+   eco2       commit 8c7d9e0  release PASS   +21.3     0         +8.8       0         0    17,449      51,300
+   mend1      commit 8c7d9e0  sign-off OPEN  +21.9     0         +8.3       n/a       0    17,449      49,221
    =========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -115,6 +117,13 @@ checks each in a run of its own (its overflow column is n/a, since only the
 changed nets were routed, in a scratch design). WNS
 and hold of x5 and lp1 are the sign-off's slack checks alone; at r1 WNS is
 the router's estimate at global route.
+``release_1_0_1.rst`` is release 1.0.1, the core reset's event mend as a
+functional ECO on release 1.0's routed database (eco2, after a first ECO that
+stopped in its scan step and a first record run that a rebuild of the
+patched copy spoiled), and ``release_3_2_1.rst`` is release 3.2.1, the same
+mend on release 3.2's spares in the metal and via layers alone (mend1, whose
+overflow column is n/a for the same reason as trial1's). Both measure full
+load on the case ``full_load``.
 
 RTL freeze
 ==========

@@ -56,6 +56,25 @@ csi_engine_eco1,setup_slack_ns,0.022081
 csi_engine_eco1,synth_cells,43785
 csi_engine_eco1,timed_endpoints,29784
 csi_engine_eco1,wire_length_um,290399
+csi_engine_eco2,bench_cycles,35090
+csi_engine_eco2,bench_idle_end_ns,18275.3
+csi_engine_eco2,bench_idle_start_ns,195.264
+csi_engine_eco2,bench_partial_subband_hypothesis_cycles,16.6055
+csi_engine_eco2,bench_search_end_ns,239785
+csi_engine_eco2,bench_search_start_ns,562.74
+csi_engine_eco2,bench_subband_hypothesis_cycles,16.1515
+csi_engine_eco2,cell_area_um2,7506.18
+csi_engine_eco2,core_area_um2,17449.3
+csi_engine_eco2,die_area_um2,18632.5
+csi_engine_eco2,excepted_endpoints,0
+csi_engine_eco2,exceptions,2
+csi_engine_eco2,hold_slack_ns,0.008803
+csi_engine_eco2,period_ns,0.90422
+csi_engine_eco2,power_mw,37.2531
+csi_engine_eco2,setup_slack_ns,0.02128
+csi_engine_eco2,synth_cells,44007
+csi_engine_eco2,timed_endpoints,29240
+csi_engine_eco2,wire_length_um,274264
 csi_engine_fast,bench_cycles,265290
 csi_engine_fast,bench_idle_end_ns,16455.8
 csi_engine_fast,bench_idle_start_ns,175.824
@@ -95,6 +114,26 @@ csi_engine_fast_lp,setup_slack_ns,0.022419
 csi_engine_fast_lp,synth_cells,43581
 csi_engine_fast_lp,timed_endpoints,28768
 csi_engine_fast_lp,wire_length_um,261532
+csi_engine_fast_metal_eco,bench_cycles,35095
+csi_engine_fast_metal_eco,bench_idle_end_ns,16455.8
+csi_engine_fast_metal_eco,bench_idle_start_ns,175.824
+csi_engine_fast_metal_eco,bench_partial_subband_hypothesis_cycles,16.6055
+csi_engine_fast_metal_eco,bench_search_end_ns,215912
+csi_engine_fast_metal_eco,bench_search_start_ns,506.715
+csi_engine_fast_metal_eco,bench_subband_hypothesis_cycles,16.1515
+csi_engine_fast_metal_eco,cell_area_um2,6713.35
+csi_engine_fast_metal_eco,cell_power_mw,15.1084
+csi_engine_fast_metal_eco,core_area_um2,17449.3
+csi_engine_fast_metal_eco,die_area_um2,18632.5
+csi_engine_fast_metal_eco,excepted_endpoints,0
+csi_engine_fast_metal_eco,exceptions,2
+csi_engine_fast_metal_eco,hold_slack_ns,0.008314
+csi_engine_fast_metal_eco,period_ns,0.8138
+csi_engine_fast_metal_eco,power_mw,38.9056
+csi_engine_fast_metal_eco,setup_slack_ns,0.021864
+csi_engine_fast_metal_eco,synth_cells,43960
+csi_engine_fast_metal_eco,timed_endpoints,28768
+csi_engine_fast_metal_eco,wire_length_um,262301
 csi_engine_fast_spare,bench_cycles,265290
 csi_engine_fast_spare,bench_idle_end_ns,16455.8
 csi_engine_fast_spare,bench_idle_start_ns,175.824
