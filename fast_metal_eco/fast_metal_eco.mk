@@ -76,7 +76,7 @@ metal-eco-layout: fast-spare-route
 	$(MAKE) --no-print-directory $(METAL_ECO_RESULTS)/6_final.def
 
 # release 3.2.1 through the targets of release 1.0
-metal-eco-views: metal-eco-layout
+metal-eco-views: metal-eco-layout metal-eco-tree
 	$(metal_eco) view-files
 	$(metal_eco) power-runs
 	$(metal_eco) $(METAL_ECO)/views/csi_engine_power.rst $(METAL_ECO)/views/csi_engine_scan_chains.txt \
@@ -94,7 +94,7 @@ metal-eco-equivalence: metal-eco-layout
 	$(MAKE) --no-print-directory metal-eco-synth
 	$(MAKE) --no-print-directory build/eq/metal_eco.passed
 
-metal-eco-own-checks: metal-eco-layout
+metal-eco-own-checks: metal-eco-layout metal-eco-synth
 	$(metal_eco) own-checks
 
 metal-eco-layout-check: metal-eco-layout
@@ -113,6 +113,7 @@ metal-eco-image: metal-eco-layout
 		-resize 800x -colors 64 runs/layout_release_3_2_1.png
 
 metal-eco-signoff: metal-eco-layout
+	$(MAKE) --no-print-directory metal-eco-synth
 	$(MAKE) --no-print-directory metal-eco-views
 	$(MAKE) --no-print-directory metal-eco-equivalence
 	status=0; $(whole_signoff) $(METAL_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
