@@ -97,8 +97,12 @@ metal-eco-equivalence: metal-eco-layout
 metal-eco-own-checks: metal-eco-layout metal-eco-synth
 	$(metal_eco) own-checks
 
+# the layout check of release 3.2 on the database after the change; the generic target would run the flow
+# through placement in this layout's folder first
 metal-eco-layout-check: metal-eco-layout
-	$(metal_eco) layout-check CHECK_LAYOUT_DB=$(METAL_ECO_RESULTS)/6_final.odb
+	FLOW_RESULTS=$(FAST_SPARE_RESULTS) CHECK_LAYOUT_CONFIG=$(FAST_SPARE_SETTINGS) CHECK_LAYOUT_STAGE=placed \
+		CHECK_LAYOUT_DB=$(METAL_ECO_RESULTS)/6_final.odb CHECK_LAYOUT_DIE="$(FROZEN_DIE)" CHECK_LAYOUT_CORE="$(FROZEN_CORE)" \
+		$(OPENROAD_EXE) -threads $(THREADS) -exit $(LAYOUT_CHECK)
 
 # the sign-off's frozen check alone, for a quick look at a new mapping
 metal-eco-frozen: metal-eco-layout
