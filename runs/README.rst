@@ -48,6 +48,7 @@ Runs
    release12  commit a44c39f  disk full      +21.9     0         +8.3       0         0    17,449      49,221
    eco2       commit 8c7d9e0  release PASS   +21.3     0         +8.8       0         0    17,449      51,300
    mend1      commit 8c7d9e0  sign-off OPEN  +21.9     0         +8.3       n/a       0    17,449      49,221
+   release13  commit c3209d1  7 PASS 1 OPEN  +21.9     0         +8.3       n/a       0    17,449      49,221
    =========  ==============  =============  ========  ========  =========  ========  ===  ==========  ======
 
 WNS at placement is at SS with ideal clocks; after routing it is sign-off's
@@ -123,7 +124,10 @@ stopped in its scan step and a first record run that a rebuild of the
 patched copy spoiled), and ``release_3_2_1.rst`` is release 3.2.1, the same
 mend on release 3.2's spares in the metal and via layers alone (mend1, whose
 overflow column is n/a for the same reason as trial1's). Both measure full
-load on the case ``full_load``.
+load on the case ``full_load``. Release13, in ``release_3_2_1.rst``, rebuilt
+all eight releases from a fresh clone in one ``make signoff``, which passed
+seven and stopped in release 3.2.1's views; its row gives release 3.2.1,
+whose sign-off ran after the mend of that target in the same build.
 
 RTL freeze
 ==========

@@ -115,5 +115,43 @@ Sign-off and own checks
    layout check                            passed
    ======================================  ============================================
 
-Not run: the ``make signoff`` of all releases, which would rebuild every
-layout; the trial's change on top of the mend.
+Release13: make signoff of all eight
+====================================
+
+Run release13 was ``make signoff`` at four threads from a fresh clone of
+commit c3209d1 beside the lock, into an empty build folder, with the default
+flags (not the release bars). It started at 07:05 and rebuilt all eight
+routed DEFs equal to the ones signed off: release 1.0 a9ed84a7, 1.1
+4c41aa17, 2.0 59c870fc, 3.0 76f46197, 3.1 712c650f, 3.2 450000b2, 1.0.1
+ceb03fda and 3.2.1 9bda9be7. Seven releases passed with their own checks
+and layout checks::
+
+   SIGNOFF PASS csi_engine: 30 passed
+   SIGNOFF PASS csi_engine_compact: 30 passed
+   SIGNOFF PASS csi_engine_fast: 30 passed
+   SIGNOFF PASS csi_engine_fast_lp: 30 passed
+   SIGNOFF PASS csi_engine_fast_spare: 30 passed
+   SIGNOFF PASS csi_engine_eco2: 31 passed
+   SIGNOFF PASS csi_engine_eco1: 31 passed
+
+Release 3.2.1's stream stopped before its sign-off, after 123 minutes with
+exit 2: its views target ran the power runs before anything had built the
+patched copy, whose testbench they read (``No rule to make target
+'build/fast_metal_eco/own/power/final/full_load.power'``). In the session's
+own build the copy had been made by hand first, so the gap did not show.
+Commit a787e34 has the views and own checks build the copy and its
+synthesis first, and ``make metal-eco-signoff`` then ran in the same clone,
+pulled to that commit, and the same build folder (09:25 to 10:11)::
+
+   SIGNOFF OPEN csi_engine_fast_metal_eco (not signed off): 30 passed; open: goals
+
+with the own equivalence EQUIVALENT and the own checks passed. Its layout
+check then failed (``6_final.odb does not exist``): the target ran the
+generic layout check, which first runs the flow through placement in the
+release's own layout folder and so removed the routed results. Commit
+81d8e91 has it read release 3.2's floorplan and the changed database
+directly; the layout stages rebuilt the same DEF (9bda9be7) in the clone and
+the check passed. So all eight releases were rebuilt and judged in this
+build, but not in one invocation to its end.
+
+Not run: the trial's change on top of the mend.
